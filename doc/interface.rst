@@ -407,7 +407,7 @@ not listed is ignored.
      - number of 128-byte context places in the spill area; 0 disables the spill
    * - 5
      - ``THREAD_ENABLE``
-     - [31:0]
+     - [15:0]
      - all ones
      - bit s lets an arriving context take slot s
 
@@ -423,7 +423,7 @@ Clearing a ``THREAD_ENABLE`` bit stops new arrivals from taking that slot and le
 Threads
 -------
 
-A thread is created by a context that arrives from the network. It runs RV32E (RV32I with registers x0 to x15)
+Each nodelet has 16 thread slots, numbered 0 to 15. A thread is created by a context that arrives from the network. It runs RV32E (RV32I with registers x0 to x15)
 without CSR instructions. FENCE executes as a no-op. ECALL, EBREAK and every illegal instruction, a register number
 above 15 among them, end the thread and free its slot; nothing is sent. A load or store whose home is another nodelet
 sends the thread's context there, with the PC of that instruction, and the instruction is executed there.

@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time against the requirements and the plan alone, by working
+concrete cases through it. Rows 1 to 10 come from the first review and rows 11 to 15 from the second, which covered
+the plan after the first round of fixes. Every fix is part of the specification, and none relaxes a target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 40 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Two tiles deadlock through the network. In each tile ``u_nodelet0`` has all its threads moving to the other
+       tile's ``u_nodelet0``, with its egress queue, its ingress queue and the overflow queue full, and ``net_in_``
+       held by a context for it. Both tiles stop, configuration packets included. One full nodelet a tile is
+       enough, so a limit on the thread count does not prevent it.
+     - high
+     - Ingress spill into the nodelet's own memory, read back in order. The admission count is dropped.
+     - ``model/message.m``; ``+test=overflow``
+   * - 2
+     - A reset of the tile alone breaks its links. The network keeps its credits and gets as many again, so twice
+       the buffer can arrive. When a context is cut after flit 2, its flits 3 and 4 arrive with no head, and
+       flit 3 can be decoded as a configuration flit. A response to a request issued before the reset is matched
+       to a new request with the same tag.
+     - high
+     - Every link marks the first flit of a packet with a head bit, and a receiver discards flits until it sees
+       one. Each external link gets an init wire in both directions. The channel gets ``mem_idle``, and after
+       reset no request is sent before it is seen high.
+     - ``+test=reset``
+   * - 3
+     - Credits are lost when reset ends, and the end nodelets' loop is too long. Because the top came out of
+       reset two edges ahead of the nodelets, a credit it returned at once was lost in a relay still held in reset.
+       ``u_nodelet0``'s loop through the relays exceeded its 6-flit switch buffer, giving one context in 5.8
+       cycles.
+     - high
+     - Reset pipelines of equal depth release the top and the nodelets together, and each credit counter in
+       the tile starts full. The switch buffers become 8 flits for the relay-fed ports and the network and 6 for
+       the inner nodelets.
+     - ``+test=workload`` (end nodelets); ``+test=reset`` (full rate from the first cycle)
+   * - 4
+     - The pending-write buffer hides stale registers. A write that drains on the edge of a read of its word is
+       missed by the bypass. The packer reads only the SRAM and can send an old a0. A slot freed with a write
+       pending lets it land in the next arrival's registers.
+     - high
+     - Picking, packing and freeing all wait until the thread's pending write has landed. The X-stage bypass
+       supplies a write made on the read edge. The unpacker owns the write ports first and a colliding write is
+       buffered.
+     - ``model/pipeline.m``; ``+test=regfile``
+   * - 5
+     - The packer cannot read a context in five cycles. With ports arbitrated for each copy and the pipeline
+       first, the packer gets about 0.6 words a cycle, about 12 cycles a context. Even with a port per
+       macro, reading x10 and x11 together occupies macro 1 in both copies.
+     - high
+     - Ports arbitrated for each macro. The packer stages a whole context ahead, and a word missing one cycle
+       before it is due holds issue once.
+     - ``+test=workload`` (register-heavy code)
+   * - 6
+     - The single-port cache macros are over-asked. H reads them in every issue cycle, every arrival needs a fetch
+       and every fill four data writes, at least 6 accesses in 5 cycles. Fills and arrivals starve while any
+       thread is ready.
+     - high
+     - Flit 0 carries the instruction at the PC. Each fill word is written in an issue hold.
+     - ``+test=workload`` (cold cache, every slot ready)
+   * - 7
+     - A ``CODE_BASE`` write during a line fill leaves old code valid. The fill's later responses set the valid
+       bit after the clear, the tag does not include the base, and the rows' prefetched instructions are old.
+     - medium
+     - The fill in flight is cancelled (it sets no valid bit) and every row's prefetched instruction is marked
+       stale, so each thread fetches again.
+     - ``+test=config``
+   * - 8
+     - A north row of twelve macros (100 um of a 131 um edge) leaves channels of about 5 um facing 416 pins, with
+       no tapped rows for the hold buffers that every SRAM input needs (50 ps hold in Liberty, 55 ps derated).
+     - high
+     - Register file as four face-to-face pairs around 14 um channels (123 um). Queue macros as two pairs at the
+       inner edge.
+     - ``check_floorplan``; sign-off of the nodelet, func, fast corner (hold at the SRAM inputs)
+   * - 9
+     - The nodelet starts at 64%, not 53%, with 3,573 um2 of macros and 3,700 um2 of cells in 131 x 87 um. Only the
+       tile as a whole averaged 53%, and no level measures that average.
+     - high
+     - Each nodelet sized from its own content at 53% (144 x 96 um). The strip becomes 700 x 102 um.
+     - ``check_floorplan`` (utilization of the placed nodelet)
+   * - 10
+     - Shift hold behind clock gates is never repaired in the flow. With ``scan_en`` set by case analysis no edge
+       passes an ICG, so gated flops go untimed in shift, and at FF chain hops between gated and free groups miss
+       hold by up to about 15 ps.
+     - medium
+     - The flow's constraints leave ``test_mode`` and ``scan_en`` free. Only the sign-off mode files set them.
+     - sign-off of each level, shift, fast corner
+   * - 11
+     - Polling livelock. 32 threads polling a flag homed at one nodelet hold all its slots, and the thread that
+       would store the flag waits for admission for ever. Nothing deadlocks, so a deadlock check does not see it.
+     - high
+     - Eviction. After 1024 cycles of a waiting context and no free enabled slot, one ready thread without a
+       pending write is sent to its own nodelet, and its slot takes the oldest waiting context.
+     - ``model/message.m`` (polling threads); ``+test=overflow``
+   * - 12
+     - A network init cuts a context on ``net_in_``. With flits entering the switch as they arrive, a cut context
+       leaves part of itself in a nodelet's ingress queue, or holds a switch output waiting for flits that never
+       come.
+     - high
+     - A network context enters the switch only when all five flits are in a 13-flit buffer. The init discards
+       the buffer and any partial context. A context cut on ``net_out_`` is lost with its thread.
+     - ``model/message.m`` (network init); ``+test=reset``
+   * - 13
+     - The pending-write buffer overflows. Holding issue only once the buffer is full is too late, because up to
+       four instructions in P to H and one load response can each still need an entry.
+     - high
+     - Issue is held while the free entries are no more than the writes that P to H can still add plus one for a
+       load response. A load response is accepted only when an entry beyond those is free.
+     - ``model/pipeline.m``; ``+test=regfile``
+   * - 14
+     - The spill never starts at a nodelet with a disabled slot. A free slot whose ``THREAD_ENABLE`` bit is clear
+       counts as free, the unpacker cannot use it, and the deadlock of row 1 returns.
+     - high
+     - Spill when the ingress queue holds 12 contexts and no slot is both free and enabled, the unpacker's own
+       free-slot signal.
+     - ``model/message.m`` (disabled slot); ``+test=overflow``
+   * - 15
+     - The plain-gate clock multiplexers switch while clocks run. A change of ``test_mode`` or ``scan_en`` can cut
+       or add a pulse, so partitions shift or capture a different number of times.
+     - medium
+     - ``test_mode`` and ``scan_en`` change only while all three clocks are held low, at least 20 ns before and
+       after. Capture gives a counted number of ``clk`` pulses. The multiplexers stay plain gates.
+     - scan shift simulation (shift, capture, shift)
