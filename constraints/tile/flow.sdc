@@ -1,0 +1,21 @@
+create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name scan_clk_even -period 5000 -waveform {0 2500} [get_ports scan_clk_even]
+create_clock -name scan_clk_odd -period 5000 -waveform {2500 5000} [get_ports scan_clk_odd]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_clock_uncertainty -setup 100 [get_clocks {scan_clk_even scan_clk_odd}]
+set_clock_uncertainty -hold 10 [get_clocks {scan_clk_even scan_clk_odd}]
+
+# test_mode and scan_en stay free in the flow, so the core clock and the shift clocks reach every register
+# through the clock multiplexers and shift paths behind clock gates get hold repair. A multiplexer passes
+# one clock at a time, so the core clock is never timed against the shift clocks. The two shift clocks
+# run together in shift and stay timed against each other.
+set_clock_groups -logically_exclusive -group [get_clocks clk] -group [get_clocks {scan_clk_even scan_clk_odd}]
+
+# The nodelets' chains are stitched after their placement; until then their scan outputs are tied low
+# and their views carry no arc to them.
+set_case_analysis 0 [get_pins u_nodelet*/scan_out[*]]
+
+set network_clock clk
+set memory_clocks {clk clk clk clk}
+set scan_clocks {scan_clk_even scan_clk_odd scan_clk_even scan_clk_odd scan_clk_even}

@@ -1,0 +1,58 @@
+source flow/lib/platform.tcl
+source flow/$::env(LEVEL)/setup.tcl
+set out $::env(OUT_DIR)
+file mkdir $out/reports
+set_thread_count $::env(THREADS)
+
+# physical views
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach lef [cell_lefs $synth_flavours] {
+  read_lef $lef
+}
+foreach macro $kit_macros {
+  read_lef $lef_dir/$macro.lef
+}
+if {[info exists block_macros]} {
+  dict for {macro views} $block_macros {
+    read_lef [dict get $views lef]
+  }
+}
+
+# timing views, one corner each for setup and hold
+source $platform_dir/liberty_suppressions.tcl
+# the kit's fast views carry a few arcs that its slow views lack
+suppress_message STA 1111
+define_corners {*}[dict keys $corners]
+dict for {corner corner_data} $corners {
+  lassign $corner_data kit_corner
+  foreach lib [cell_libs $kit_corner $synth_flavours] {
+    read_liberty -corner $corner $lib
+  }
+  foreach macro $kit_macros {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+  if {[info exists block_macros]} {
+    dict for {macro views} $block_macros {
+      read_liberty -corner $corner [dict get $views lib $corner]
+    }
+  }
+}
+
+# a constraint that names nothing stops the flow
+proc read_constraints {} {
+  global sdc_files
+  foreach file $sdc_files {
+    tee -variable text "read_sdc $file"
+    foreach line [split $text \n] {
+      if {[string match "*not found*" $line]} {
+        error "$file: $line"
+      }
+    }
+  }
+}
+
+proc save_stage {name} {
+  global out
+  write_db $out/$name.odb.tmp
+  file rename -force $out/$name.odb.tmp $out/$name.odb
+}

@@ -1,0 +1,80 @@
+source flow/lib/platform.tcl
+source flow/$::env(LEVEL)/setup.tcl
+set out $::env(OUT_DIR)
+file mkdir $out
+set_thread_count $::env(THREADS)
+read_db $::env(IN)
+
+# abstract, in a session of its own
+set view $::env(VIEW)
+if {$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $out/$top.lef.tmp
+  file rename -force $out/$top.lef.tmp $out/$top.lef
+  exit
+}
+
+# Liberty of one corner only: with several corners loaded, the fast view takes the slow
+# corner's clock-to-output and hides hold misses at the level above
+# the typical view serves power analysis, which the flow's corners leave out
+lassign [dict get [dict merge $corners {typical {TT 0.7}}] $view] kit_corner
+source $platform_dir/liberty_suppressions.tcl
+suppress_message STA 1111
+foreach lib [cell_libs $kit_corner $synth_flavours] {
+  read_liberty $lib
+}
+foreach macro $kit_macros {
+  read_liberty $lib_dir/$macro.lib
+}
+if {[info exists block_macros]} {
+  dict for {macro views} $block_macros {
+    read_liberty [dict get $views lib $view]
+  }
+}
+
+# The level's constraints are read without set_driving_cell, because write_timing_model counts
+# the clock port's driver into every arc and the level above would read hold too optimistically.
+set view_sdc $out/${top}_$view.sdc
+set channel [open $view_sdc w]
+foreach file $sdc_files {
+  set source [open $file]
+  set text [read $source]
+  close $source
+  regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
+  puts $channel $text
+}
+close $channel
+read_sdc $view_sdc
+
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+set clocks $::env(CLOCKS)
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+write_timing_model -library_name ${top}_$view -cell_name $top $out/${top}_$view.lib.tmp
+
+# Before its tree is built a block is timed with ideal clocks, but the model still takes the delay
+# of the unbuffered clock nets as its clock tree paths (several ns); those arcs are dropped, so that
+# the level above also sees the block's clock pins as ideal.
+set source [open $out/${top}_$view.lib.tmp]
+set lines [split [read $source] \n]
+close $source
+set channel [open $out/${top}_$view.lib.tmp w]
+set skip_to ""
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  if {$skip_to ne ""} {
+    if {$line eq $skip_to} {
+      set skip_to ""
+    }
+    continue
+  }
+  if {$clocks eq "ideal" && [regexp {^(\s*)timing\(\) \{$} $line -> indent] &&
+      [regexp {clock_tree_path;} [lindex $lines [expr {$index + 2}]]]} {
+    set skip_to "$indent\}"
+    continue
+  }
+  puts $channel $line
+}
+close $channel
+file rename -force $out/${top}_$view.lib.tmp $out/${top}_$view.lib

@@ -1,0 +1,31 @@
+set top nodelet
+set parameters {THREADS 16}
+
+# synthesis
+set synth_flavours {RVT LVT SLVT}
+# ABC's target for the logic between registers: the period less clock-to-output, setup, uncertainty,
+# the 5% derate and about 150 ps of wire
+set logic_delay_target 750
+set kit_macros {fakeregfile_64x64 fakeram_256x64 fakeram7_64x21}
+
+# floorplan
+set utilization 0.53
+set aspect_ratio 1.5
+set core_margin 1.08
+set macro_halo 2.0
+set tap_distance 25
+
+# power grid, shared with the pin placement so that no pin lands on a strap
+set straps {
+  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+}
+
+# routing
+set min_layer M2
+set max_layer M6
+set min_clock_layer M4
+
+# placement and repair
+set place_density 0.62
+set sdc_files {constraints/nodelet/flow.sdc constraints/nodelet/budgets.sdc}

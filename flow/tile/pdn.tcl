@@ -1,0 +1,35 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The platform gives M8 and M9 no resistance, which stops any drop analysis on this grid; these are
+# the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# rails on M1 and M2, joined by via stacks to the M7 straps, which also cross every nodelet; the
+# mesh on M8 and M9 takes the bumps
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch [expr {2 * $row_height}] -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch [expr {2 * $row_height}] -offset 0 -followpins
+foreach layer {M7 M8 M9} {
+  dict with straps $layer {
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+# the default via arrays between M8 and M9 break the deck's cut spacing
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# nodelets: their M6 supply straps meet the M7 straps that cross them; the default V6 arrays stand
+# closer than the deck's cut spacing
+define_pdn_grid -name nodelets -voltage_domains CORE -macro -cells nodelet
+add_pdn_connect -grid nodelets -layers {M6 M7} -cut_pitch 0.078
+
+# overflow macros: via stacks from their M4 supply bars to the M7 straps that cross them
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+  -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid memories -layers {M4 M7}
