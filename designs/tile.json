@@ -69,7 +69,9 @@
       "+test=regfile",
       "+test=reset",
       "+test=workload",
-      "+test=random"
+      "+test=random",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

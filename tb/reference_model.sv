@@ -3,6 +3,7 @@
 package tile_model_pkg;
 
   localparam int NODELETS = 4;
+  localparam int SLOTS = 16;
   localparam int CONTEXT_FLITS = 5;
 
   typedef bit [127:0] flit_t;
@@ -98,7 +99,7 @@ package tile_model_pkg;
     bit [31:0] code_base;
     bit [31:0] spill_base;
     bit [15:0] spill_places;
-    bit [31:0] thread_enable;
+    bit [15:0] thread_enable;
 
     function new();
       reset();
@@ -110,7 +111,7 @@ package tile_model_pkg;
       code_base = 32'd0;
       spill_base = 32'd0;
       spill_places = 16'd0;
-      thread_enable = 32'hffff_ffff;
+      thread_enable = 16'hffff;
     endfunction
 
     function void write(bit [3:0] register_address, bit [31:0] data);
@@ -120,7 +121,7 @@ package tile_model_pkg;
         4'd2: code_base = data;
         4'd3: spill_base = data;
         4'd4: spill_places = data[15:0];
-        4'd5: thread_enable = data;
+        4'd5: thread_enable = data[15:0];
         default: ;
       endcase
     endfunction

@@ -487,16 +487,18 @@ module tile_tb;
   int            hold_hits[NODELETS];
   bit            idle_seen[NODELETS];
   code_region_t  code_regions[NODELETS][$];
-  bit            spilled_word[NODELETS][bit [36:0]];
+  bit            spill_unread[NODELETS][bit [36:0]];
+  bit            spill_read_back[NODELETS][bit [36:0]];
   int            fill_reads[NODELETS];
   int            spill_writes[NODELETS];
   int            spill_reads[NODELETS];
   int            data_requests[NODELETS];
   int            stale_responses[NODELETS];
 
-  // first store to a watched address on each channel, for admission times
-  bit [39:0]     watch_address[NODELETS];
-  int            watch_cycle[NODELETS];
+  // first store to each watched address, for admission times and order
+  int            marker_cycle[NODELETS][bit [39:0]];
+  int            marker_exits[NODELETS][bit [39:0]];
+  int            exits_received;
 
   // arrival stores of the workload, for the throughput figure
   bit            measuring;
@@ -528,6 +530,7 @@ module tile_tb;
     bit [39:0]     address;
     bit [39:0]     spill_low;
     bit [39:0]     spill_high;
+    bit [39:0]     place;
     bit            write;
     bit [7:0]      mask;
     bit [63:0]     data;
@@ -545,13 +548,37 @@ module tile_tb;
     if (settings.spill_places != 0 && address >= spill_low && address < spill_high) begin
       if (mask != 8'hff || address[2:0] != 3'd0)
         fail($sformatf("mem%0d spill access %010h mask %02h is not a whole word", n, address, mask));
+      place = spill_low + 40'(128 * ((address - spill_low) / 128));
+      if (address - place >= 40'd80)
+        fail($sformatf("mem%0d spill access %010h beyond the ten words of a context", n, address));
       if (write) begin
-        spilled_word[n][address[39:3]] = 1;
+        if (spill_unread[n].exists(address[39:3]))
+          fail($sformatf("mem%0d spill write of %010h overwrites a context not yet read back", n, address));
+        spill_unread[n][address[39:3]] = 1;
         spill_writes[n]++;
       end else begin
-        if (!spilled_word[n].exists(address[39:3]))
-          fail($sformatf("mem%0d spill read of %010h, which was never written", n, address));
+        bit whole;
+        bit done;
+        whole = 1;
+        done = 1;
+        for (int word = 0; word < 10; word++)
+          whole &= spill_unread[n].exists(place[39:3] + 37'(word));
+        if (!whole)
+          fail($sformatf("mem%0d spill read of %010h before all ten words of its place were written", n,
+                         address));
+        if (spill_read_back[n].exists(address[39:3]))
+          fail($sformatf("mem%0d spill read of %010h a second time", n, address));
+        spill_read_back[n][address[39:3]] = 1;
         spill_reads[n]++;
+
+        // the tenth read releases the place
+        for (int word = 0; word < 10; word++)
+          done &= spill_read_back[n].exists(place[39:3] + 37'(word));
+        if (done)
+          for (int word = 0; word < 10; word++) begin
+            spill_unread[n].delete(place[39:3] + 37'(word));
+            spill_read_back[n].delete(place[39:3] + 37'(word));
+          end
       end
     end else if (!write && code_fill(n, address)) begin
       if (mask != 8'hff || address[2:0] != 3'd0)
@@ -570,8 +597,10 @@ module tile_tb;
       end
     end
 
-    if (write && address == watch_address[n] && watch_cycle[n] == 0)
-      watch_cycle[n] = cycle;
+    if (write && marker_cycle[n].exists(address) && marker_cycle[n][address] == 0) begin
+      marker_cycle[n][address] = cycle;
+      marker_exits[n][address] = exits_received;
+    end
     if (trace)
       $display("trace %0d mem%0d %s %010h mask %02h data %016h tag %02h", cycle, n, write ? "write" : "read ",
                address, mask, data, mem_req_tag[n]);
@@ -660,6 +689,14 @@ module tile_tb;
   int           in_flits_sent;
   int           in_up_cycle;
   int           in_first_send;
+  int           in_last_send;
+  int           in_context_id;
+  int           in_context_flits;
+  int           context_sent_cycle[int];
+  int           in_stall;
+  int           in_stall_start_flits;
+  int           in_stall_longest;
+  int           in_stall_longest_flits;
 
   task automatic network_in();
     bit link_up;
@@ -712,6 +749,14 @@ module tile_tb;
       in_flits_sent++;
       if (in_first_send == 0)
         in_first_send = cycle;
+      in_last_send = cycle;
+      if (item.head) begin
+        in_context_id = (item.flit[127:126] == 2'b01) ? int'(item.flit[79:64]) : -1;
+        in_context_flits = 0;
+      end
+      in_context_flits++;
+      if (in_context_flits == CONTEXT_FLITS && in_context_id >= 0)
+        context_sent_cycle[in_context_id] = cycle;
       in_mid_packet = in_stream.size() > 0 && !in_stream[0].head;
       if (item.cut_after)
         in_cut_wait = 2;
@@ -722,6 +767,19 @@ module tile_tb;
       net_in_valid <= 1'b0;
       net_in_head <= 1'b0;
       net_in_data <= '0;
+    end
+
+    // longest run of cycles in which flits wait and no credit lets one go
+    if (link_up && !send && in_stream.size() > 0 && in_credits == 0) begin
+      if (in_stall == 0)
+        in_stall_start_flits = in_flits_sent;
+      in_stall++;
+      if (in_stall > in_stall_longest) begin
+        in_stall_longest = in_stall;
+        in_stall_longest_flits = in_stall_start_flits;
+      end
+    end else begin
+      in_stall = 0;
     end
 
     if (in_init_hold > 0)
@@ -743,7 +801,6 @@ module tile_tb;
   int            out_cut_threads;
   context_packet out_packet;
   int            out_flit_count;
-  int            exits_received;
   int            first_exit_cycle;
 
   task automatic receive_flit();
@@ -968,6 +1025,11 @@ module tile_tb;
     instruction = model.memory[local_number].read_word32(model.config_of[local_number].code_address(pc));
     launch_with(id, local_number, pc, registers, fetch, instruction, -1);
   endtask
+
+  // places that keep every ingress queue draining, for a given number of threads and enabled slots
+  function automatic int spill_need(int threads, int enabled);
+    return (threads - enabled - 10 > 0) ? threads - enabled - 10 : 0;
+  endfunction
 
   function automatic int new_thread_id();
     next_thread_id++;
@@ -1468,7 +1530,7 @@ module tile_tb;
     // thread enables narrowed and widened while threads run
     build_loop();
     build_shuttle();
-    launch_loops(14, 1, 24);
+    launch_loops(10, 1, 24);
     launch_shuttles(8, 1, 2, 6);
     run_model(100000);
     while (in_stream.size() > 20)
@@ -1476,8 +1538,8 @@ module tile_tb;
     configure(TILE_ID, 1, 1'b0, 4'd5, 32'h0000_0003);
     configure(TILE_ID, 2, 1'b0, 4'd5, 32'h0000_ff00);
     wait_cycles(300);
-    configure(TILE_ID, 1, 1'b0, 4'd5, 32'hffff_ffff);
-    configure(TILE_ID, 2, 1'b0, 4'd5, 32'hffff_ffff);
+    configure(TILE_ID, 1, 1'b0, 4'd5, 32'h0000_ffff);
+    configure(TILE_ID, 2, 1'b0, 4'd5, 32'h0000_ffff);
     wait_until_done("config thread enables", 30000);
     compare_memory("config thread enables");
 
@@ -1558,11 +1620,21 @@ module tile_tb;
     compare_memory("config code base");
   endtask
 
-  // overflow: eviction of a polling thread, spill with half the slots enabled, a full overflow queue
+  // overflow: eviction of ready, spinning and polling threads, spill with half the slots enabled, a full overflow
+  // queue behind a nodelet whose spill area is too small
   localparam bit [31:0] POLL_PC = 32'h0000_0e00;
   localparam bit [31:0] SETTER_PC = 32'h0000_0e40;
   localparam bit [31:0] EXTRA_PC = 32'h0000_0e80;
+  localparam bit [31:0] PARK_PC = 32'h0000_0ec0;
+  localparam bit [31:0] RELEASE_BASE = 32'h0000_0900;
+  localparam int        ENABLED_SLOTS = 8;
+  localparam int        SMALL_SPILL_PLACES = 3;
+  localparam int        FULL_SPILL_PLACES = 6;
+  localparam int        FULL_EXTRAS = 48;
+  localparam int        LOCAL_TOURS = 4;
 
+  // nodelet 3 gets the same programs under its release base too, so that a context runs the same code on
+  // either side of the code base write
   task automatic build_polling();
     program_builder code;
     code = new(POLL_PC);
@@ -1573,20 +1645,44 @@ module tile_tb;
     code.put(asm_add(A0, A0, T0));
     put_exit(code);
     install_everywhere(code);
+    install(code, 3, RELEASE_BASE);
     code = new(SETTER_PC);
     code.put(asm_sw(A0, S0, 0));
     code.put(asm_sw(A1, S1, 0));
     put_exit(code);
     install_everywhere(code);
+    install(code, 3, RELEASE_BASE);
     code = new(EXTRA_PC);
     code.put(asm_sw(A0, S1, 0));
     code.put(asm_add(A1, A1, A0));
     code.put(asm_sw(A1, S1, 4));
     code.put(ECALL);
     install_everywhere(code);
+    install(code, 3, RELEASE_BASE);
   endtask
 
+  // a thread parked on a jump to itself until the code base moves to where the same pc ends it
+  task automatic build_parking(int n);
+    program_builder code;
+    code = new(PARK_PC);
+    code.mark("park");
+    code.jump_to(ZERO, "park");
+    install(code, n, model.config_of[n].code_base);
+    code = new(PARK_PC);
+    code.put(asm_sw(A0, S1, 8));
+    put_exit(code);
+    install(code, n, RELEASE_BASE);
+  endtask
+
+  // thread ID, S1 block and a0 of every thread that launch_role starts, in launch order
+  int        role_ids[$];
+  bit [31:0] role_markers[$];
+  bit [31:0] role_values[$];
+
   task automatic launch_role(int n, bit [31:0] pc, bit [31:0] flag, int count);
+    role_ids.delete();
+    role_markers.delete();
+    role_values.delete();
     for (int k = 0; k < count; k++) begin
       bit [31:0] registers[16];
       random_registers(registers);
@@ -1594,73 +1690,154 @@ module tile_tb;
       registers[S1[3:0]] = new_block(local_home(n));
       registers[GP[3:0]] = new_block(far_home());
       registers[A0[3:0]] = registers[A0[3:0]] | 32'd1;
-      launch(new_thread_id(), n, pc, registers, k[0]);
+      role_ids.push_back(new_thread_id());
+      role_markers.push_back(registers[S1[3:0]]);
+      role_values.push_back(registers[A0[3:0]]);
+      launch(role_ids[$], n, pc, registers, k[0]);
     end
   endtask
 
-  // admission must follow the eviction rule: 1024 cycles of waiting, then one context a slot frees
+  // tours among nodelets 0 to 2, which never need nodelet 3
+  task automatic launch_local_tours(int count, int legs);
+    for (int k = 0; k < count; k++) begin
+      int        stops[$];
+      bit [31:0] registers[16];
+      bit [31:0] pc;
+      for (int i = 0; i <= legs; i++)
+        stops.push_back((k + i) % 3);
+      pc = allocate_code(32'h200);
+      build_tour(pc, stops, k);
+      random_registers(registers);
+      launch(new_thread_id(), stops[0], pc, registers, 1'b1);
+    end
+  endtask
+
+  // every admission at a nodelet whose enabled slots hold threads that do not end needs one eviction
   localparam int EVICTION_WAIT = 1024;
-  localparam int ADMISSION_MARGIN = 400;
-  localparam int CYCLES_PER_WAITING_CONTEXT = 100;
+  localparam int ADMISSION_MARGIN = 200;
 
   task automatic watch(int n, bit [31:0] address);
-    watch_address[n] = {8'd0, address};
-    watch_cycle[n] = 0;
+    marker_cycle[n][{8'd0, address}] = 0;
   endtask
 
-  task automatic check_admission(string what, int n, int since, int waiting);
+  task automatic check_admission(string what, int n, bit [31:0] address, int id, int waiting);
     int limit;
-    limit = EVICTION_WAIT + ADMISSION_MARGIN + CYCLES_PER_WAITING_CONTEXT * (waiting - 1);
-    if (watch_cycle[n] == 0)
-      fail($sformatf("overflow: %s never stored its marker on mem%0d", what, n));
-    else if (watch_cycle[n] - since > limit)
+    int seen;
+    int since;
+    limit = waiting * (EVICTION_WAIT + ADMISSION_MARGIN);
+    seen = marker_cycle[n][{8'd0, address}];
+    since = context_sent_cycle.exists(id) ? context_sent_cycle[id] : 0;
+    if (!context_sent_cycle.exists(id))
+      fail($sformatf("overflow: %s was never sent whole on net_in", what));
+    else if (seen == 0)
+      fail($sformatf("overflow: %s never stored its marker %08h on mem%0d", what, address, n));
+    else if (seen - since > limit)
       fail($sformatf("overflow: %s stored its marker on mem%0d %0d cycles after it was sent, limit %0d",
-                     what, n, watch_cycle[n] - since, limit));
+                     what, n, seen - since, limit));
     else
-      $display("overflow: %s stored its marker on mem%0d %0d cycles after it was sent", what, n,
-               watch_cycle[n] - since);
+      $display("overflow: %s stored its marker on mem%0d %0d cycles after it was sent, limit %0d", what, n,
+               seen - since, limit);
   endtask
 
-  // while the contexts sent to a nodelet fit its enabled slots, it must not spill
-  task automatic check_no_spill(int n, string what);
-    if (spill_writes[n] != 0)
-      fail($sformatf("overflow: nodelet %0d wrote %0d spill words (%0d read back) with %s", n, spill_writes[n],
-                     spill_reads[n], what));
+  // wait for a context's marker until one eviction is overdue
+  task automatic wait_admission(int n, bit [31:0] address, int id);
+    int start;
+    start = cycle;
+    while (!context_sent_cycle.exists(id) && cycle - start < 20000)
+      @(posedge clk);
+    if (!context_sent_cycle.exists(id))
+      return;
+    while (marker_cycle[n][{8'd0, address}] == 0
+           && cycle - context_sent_cycle[id] < EVICTION_WAIT + ADMISSION_MARGIN + 300)
+      @(posedge clk);
+  endtask
+
+  // pollers that are never evicted are released through their flag in memory, so that the run goes on after
+  // the failure is recorded
+  task automatic release_pollers(int n, bit [31:0] address, int id, bit [31:0] flag, bit [31:0] value);
+    wait_admission(n, address, id);
+    if (marker_cycle[n][{8'd0, address}] == 0) begin
+      $display("overflow: nodelet %0d admitted nothing by cycle %0d; its flag is set in memory to release the pollers",
+               n, cycle);
+      dut_memory[n].write_word32({8'd0, flag}, value);
+    end
+  endtask
+
+  // while the contexts sent to a nodelet fit its enabled slots and ingress queue, it must not spill
+  task automatic check_no_spill(int n, int earlier, string what);
+    if (spill_writes[n] != earlier)
+      fail($sformatf("overflow: nodelet %0d wrote %0d spill words (%0d read back) with %s", n,
+                     spill_writes[n] - earlier, spill_reads[n], what));
+  endtask
+
+  task automatic check_read_back(int n, string what);
+    if (spill_reads[n] != spill_writes[n])
+      fail($sformatf("overflow: nodelet %0d %s spilled %0d words and read back %0d", n, what, spill_writes[n],
+                     spill_reads[n]));
   endtask
 
   task automatic test_overflow();
     bit [31:0] flag[NODELETS];
     bit [31:0] registers[16];
+    bit [31:0] setter_marker;
+    bit [31:0] setter_value;
+    bit [31:0] extra_markers[$];
+    int        extra_ids[$];
+    int        setter_id;
+    int        arrival_id;
+    bit [31:0] arrival_marker;
     int        spills_before;
-    int        sent;
+    int        exits_before;
+    int        flits_before;
+    int        absorbed;
 
     configure(TILE_ID, 0, 1'b1, 4'd3, SPILL_BASE);
     configure(TILE_ID, 0, 1'b1, 4'd4, 32'd64);
-    configure(TILE_ID, 2, 1'b0, 4'd5, 32'ha5a5_a5a5);
-    configure(TILE_ID, 2, 1'b0, 4'd4, 32'd3);
+    configure(TILE_ID, 2, 1'b0, 4'd5, 32'h0000_a5a5);
+    configure(TILE_ID, 2, 1'b0, 4'd4, SMALL_SPILL_PLACES);
+    configure(TILE_ID, 3, 1'b0, 4'd4, FULL_SPILL_PLACES);
     wait_stream_sent(1000);
     wait_cycles(40);
+    for (int n = 0; n < NODELETS; n++)
+      install_whoami(n, model.config_of[n].code_base);
     build_polling();
     build_loop();
+    build_parking(3);
 
-    // 32 threads that never wait, one more arrives and must displace one of them
-    launch_loops(32, 0, 30);
-    run_model(100000);
+    // 16 threads that never wait on nodelet 0 and 16 that jump to themselves on nodelet 3, one more each
+    launch_loops(SLOTS, 0, 60);
+    launch_role(3, PARK_PC, 32'd0, SLOTS);
+    run_model(40000);
     wait_stream_sent(2000);
     wait_cycles(200);
     random_registers(registers);
     registers[S1[3:0]] = new_block(local_home(0));
     registers[S0[3:0]] = registers[S1[3:0]];
     registers[GP[3:0]] = new_block(far_home());
-    watch(0, registers[S1[3:0]]);
-    launch(new_thread_id(), 0, SETTER_PC, registers, 1'b0);
+    setter_marker = registers[S1[3:0]];
+    setter_id = new_thread_id();
+    watch(0, setter_marker);
+    launch(setter_id, 0, SETTER_PC, registers, 1'b0);
+    launch_role(3, EXTRA_PC, 32'd0, 1);
+    arrival_marker = role_markers[0];
+    arrival_id = role_ids[0];
+    watch(3, arrival_marker);
     run_model(1000);
-    wait_stream_sent(100);
-    sent = cycle;
-    wait_until_done("overflow eviction of ready threads", 15000);
-    check_admission("a context arriving at 32 ready threads", 0, sent, 1);
-    check_no_spill(0, "33 contexts sent to its 32 slots");
+    wait_admission(0, setter_marker, setter_id);
+    wait_admission(3, arrival_marker, arrival_id);
+
+    // the parked threads end under the new code base
+    configure(TILE_ID, 3, 1'b0, 4'd2, RELEASE_BASE);
+    run_model(100000);
+    wait_until_done("overflow eviction of ready threads", 20000);
+    check_admission("a context arriving at 16 ready threads", 0, setter_marker, setter_id, 1);
+    check_admission("a context arriving at 16 threads that jump to themselves", 3, arrival_marker, arrival_id, 1);
+    check_no_spill(0, 0, "17 contexts sent to its 16 slots");
+    check_no_spill(3, 0, "17 contexts sent to its 16 slots");
     compare_memory("overflow eviction of ready threads");
+    for (int n = 0; n < NODELETS; n++)
+      install_whoami(n, model.config_of[n].code_base);
+    build_polling();
 
     for (int n = 1; n < NODELETS; n++) begin
       flag[n] = new_block(local_home(n));
@@ -1668,54 +1845,95 @@ module tile_tb;
       model.mark_volatile(flag[n]);
     end
 
-    // 32 pollers fill nodelet 1 and 16 fill the enabled half of nodelet 2
-    launch_role(1, POLL_PC, flag[1], 32);
-    launch_role(2, POLL_PC, flag[2], 16);
+    // 16 pollers fill nodelet 1 and 8 fill the enabled half of nodelet 2
+    launch_role(1, POLL_PC, flag[1], SLOTS);
+    launch_role(2, POLL_PC, flag[2], ENABLED_SLOTS);
     run_model(20000);
     wait_stream_sent(2000);
     wait_cycles(300);
-    check_no_spill(1, "32 contexts sent to its 32 slots");
-    check_no_spill(2, "16 contexts sent to its 16 enabled slots");
-    watch(1, flag[1]);
-    watch(2, flag[2]);
+    check_no_spill(1, 0, "16 contexts sent to its 16 slots");
+    check_no_spill(2, 0, "8 contexts sent to its 8 enabled slots");
     launch_role(1, SETTER_PC, flag[1], 1);
-    run_model(1000);
-    wait_stream_sent(100);
-    sent = cycle;
+    setter_marker = role_markers[0];
+    setter_id = role_ids[0];
+    setter_value = role_values[0];
+    watch(1, setter_marker);
+
+    // 15 contexts behind 8 full enabled slots: 12 fill the ingress queue and 3 spill, into an area of 3 places
     launch_role(2, EXTRA_PC, flag[2], 14);
+    extra_markers = role_markers;
+    extra_ids = role_ids;
     launch_role(2, SETTER_PC, flag[2], 1);
+    extra_markers.push_back(role_markers[0]);
+    extra_ids.push_back(role_ids[0]);
+    foreach (extra_markers[i])
+      watch(2, extra_markers[i]);
     run_model(200000);
-    wait_until_done("overflow eviction and enables", 15000);
-    check_admission("the flag setter at 32 polling threads", 1, sent, 1);
-    check_admission("the last of 15 contexts at 16 enabled slots", 2, sent, 15);
+    release_pollers(1, setter_marker, setter_id, flag[1], setter_value);
+    release_pollers(2, extra_markers[0], extra_ids[0], flag[2], role_values[0]);
+    wait_until_done("overflow eviction and enables", 30000);
+    check_admission("the flag setter at 16 polling threads", 1, setter_marker, setter_id, 1);
+    check_admission("the first of 15 contexts at 8 enabled slots", 2, extra_markers[0], extra_ids[0], 1);
+    check_admission("the last of 15 contexts at 8 enabled slots", 2, extra_markers[$], extra_ids[$],
+                    extra_markers.size());
     if (spill_writes[2] < 10)
-      fail($sformatf("overflow: nodelet 2 with 16 of 32 slots enabled spilled %0d words, expected a context",
+      fail($sformatf("overflow: nodelet 2 with 8 of 16 slots enabled spilled %0d words, expected a context",
                      spill_writes[2]));
-    if (spill_reads[2] != spill_writes[2])
-      fail($sformatf("overflow: nodelet 2 spilled %0d words and read back %0d", spill_writes[2],
-                     spill_reads[2]));
+    check_read_back(2, "with 8 of 16 slots enabled");
+
+    // one slot frees at a time, so the contexts run in the order in which they arrived
+    for (int i = 1; i < extra_markers.size(); i++)
+      if (marker_cycle[2][{8'd0, extra_markers[i]}] <= marker_cycle[2][{8'd0, extra_markers[i - 1]}]) begin
+        fail($sformatf("overflow: context %0d of 15 at nodelet 2 stored its marker at cycle %0d, before context %0d at %0d",
+                       i + 1, marker_cycle[2][{8'd0, extra_markers[i]}], i,
+                       marker_cycle[2][{8'd0, extra_markers[i - 1]}]));
+        break;
+      end
     compare_memory("overflow eviction and enables");
 
-    // nodelet 3 full, its ingress queue and the overflow queue full behind it
+    // nodelet 3 full, its spill area of 6 places, its ingress queue and the overflow queue full behind it
     spills_before = spill_writes[3];
-    launch_role(3, POLL_PC, flag[3], 32);
+    launch_role(3, POLL_PC, flag[3], SLOTS);
     run_model(20000);
     wait_stream_sent(2000);
     wait_cycles(300);
-    check_no_spill(3, "32 contexts sent to its 32 slots");
-    watch(3, flag[3]);
-    sent = cycle;
-    launch_role(3, EXTRA_PC, flag[3], 42);
-    launch_tours(4, 4);
+    check_no_spill(3, spills_before, "16 contexts sent to its 16 slots");
+    exits_before = exits_received;
+    in_stall_longest = 0;
+    in_stall_longest_flits = in_flits_sent;
+    flits_before = in_flits_sent;
+    launch_local_tours(LOCAL_TOURS, 4);
+    launch_role(3, EXTRA_PC, flag[3], FULL_EXTRAS);
+    extra_markers = role_markers;
+    extra_ids = role_ids;
+    watch(3, extra_markers[0]);
     launch_role(3, SETTER_PC, flag[3], 1);
+    setter_marker = role_markers[0];
+    setter_id = role_ids[0];
+    watch(3, setter_marker);
     run_model(400000);
-    wait_until_done("overflow queue full", 20000);
-    check_admission("the last of 43 contexts at a full nodelet", 3, sent, 43);
+    release_pollers(3, extra_markers[0], extra_ids[0], flag[3], role_values[0]);
+    wait_until_done("overflow queue full", 40000);
+
+    // 12 contexts in the ingress queue, 6 in the spill area, 25 in the overflow queue and 13 flits in the
+    // network input buffer
+    absorbed = in_stall_longest_flits - flits_before - 5 * LOCAL_TOURS;
+    $display("overflow: net_in waited %0d cycles for a credit after %0d flits for nodelet 3", in_stall_longest,
+             absorbed);
+    if (in_stall_longest < 400)
+      fail($sformatf("overflow: net_in never waited long for a credit behind a full nodelet 3 (%0d cycles)",
+                     in_stall_longest));
+    else if (absorbed != 5 * (12 + FULL_SPILL_PLACES + 25) + NET_IN_DEPTH)
+      fail($sformatf("overflow: the tile took %0d flits for full nodelet 3 before net_in waited, expected %0d",
+                     absorbed, 5 * (12 + FULL_SPILL_PLACES + 25) + NET_IN_DEPTH));
+    if (marker_exits[3][{8'd0, extra_markers[0]}] - exits_before < LOCAL_TOURS)
+      fail($sformatf("overflow: only %0d of %0d tours among nodelets 0 to 2 ended before full nodelet 3 took a context",
+                     marker_exits[3][{8'd0, extra_markers[0]}] - exits_before, LOCAL_TOURS));
+    check_admission("the first of 49 contexts at a full nodelet", 3, extra_markers[0], extra_ids[0], 1);
+    check_admission("the last of 49 contexts at a full nodelet", 3, setter_marker, setter_id, FULL_EXTRAS + 1);
     if (spill_writes[3] == spills_before)
       fail("overflow: nodelet 3 never spilled with its ingress and overflow queues full");
-    if (spill_reads[3] != spill_writes[3])
-      fail($sformatf("overflow: nodelet 3 spilled %0d words and read back %0d", spill_writes[3],
-                     spill_reads[3]));
+    check_read_back(3, "with its overflow queue full");
     $display("overflow: spill words written %0d %0d %0d %0d", spill_writes[0], spill_writes[1],
              spill_writes[2], spill_writes[3]);
     compare_memory("overflow queue full");
@@ -1744,7 +1962,7 @@ module tile_tb;
     build_shuttle();
 
     set_memory(90, 1, 6);
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 12; k++) begin
       bit [31:0] registers[16];
       random_registers(registers);
       registers[S0[3:0]] = new_block(local_home(0));
@@ -1753,7 +1971,7 @@ module tile_tb;
       fill_block(0, registers[S0[3:0]]);
       launch(new_thread_id(), 0, HAMMER_PC, registers, k[0]);
     end
-    launch_shuttles(16, 0, 1, 8);
+    launch_shuttles(14, 0, 1, 8);
     run_model(100000);
     wait_until_done("regfile", 30000);
     compare_memory("regfile");
@@ -1796,6 +2014,10 @@ module tile_tb;
     wait_cycles(12);
     model.reset();
     adopt_memory();
+    for (int n = 0; n < NODELETS; n++) begin
+      spill_unread[n].delete();
+      spill_read_back[n].delete();
+    end
     for (int n = 0; n < NODELETS; n++) begin
       code_region_t region;
       region.base = 32'd0;
@@ -1880,15 +2102,16 @@ module tile_tb;
     compare_memory("reset net_out init");
   endtask
 
-  // workload: each thread circles the four nodelets with four issues a visit, which offers more than
-  // one context per five cycles, so the context rate is the limit. A visit starts with the store that
-  // moved the thread there, the only store to offset 0 of a block, so the arrival stores taken on mem N
-  // count the contexts that nodelet N accepted and that nodelet N-1 sent. The figure is the largest,
-  // over the four channels, of (last - first) / (count - 1) for those stores, from 200 cycles after the
-  // last launch flit to the first exit on net_out.
+  // workload: each thread circles the four nodelets with three issues a visit: the store that moved it there,
+  // an ALU operation on a0 and a1, and the store that moves it on. With at most one packer hold a context, a
+  // nodelet can issue for one context every four cycles, and every nodelet holds 16 threads with 8 more on
+  // their way to it, so the context rate is the limit. The arrival store is the only store to offset 0 of a
+  // block, so the arrival stores taken on mem N count the contexts that nodelet N accepted and that nodelet
+  // N-1 sent. The figure is the largest, over the four channels, of (last - first) / (count - 1) for those
+  // stores, from 200 cycles after the last launch flit to the first exit on net_out.
   localparam bit [31:0] WORKLOAD_PC = 32'h0000_0100;
-  localparam int        WORKLOAD_THREADS = 128;
-  localparam int        WORKLOAD_ROUNDS = 10;
+  localparam int        WORKLOAD_THREADS = 96;
+  localparam int        WORKLOAD_ROUNDS = 16;
 
   task automatic test_workload();
     program_builder code;
@@ -1896,6 +2119,13 @@ module tile_tb;
     real            interval[NODELETS];
     real            figure;
     int             window_start;
+    realtime        window_start_ns;
+
+    // a spill area large enough for every thread that may wait
+    configure(TILE_ID, 0, 1'b1, 4'd3, SPILL_BASE);
+    configure(TILE_ID, 0, 1'b1, 4'd4, 32'(spill_need(WORKLOAD_THREADS, SLOTS)));
+    wait_stream_sent(1000);
+    wait_cycles(40);
 
     pointer = '{S0, S1, GP, SP};
     code = new(WORKLOAD_PC);
@@ -1908,7 +2138,6 @@ module tile_tb;
           2: code.put(asm_sub(A0, A0, A1));
           default: code.put(asm_or(A1, A1, A0));
         endcase
-        code.put(asm_sw(A1, pointer[visit], 8));
       end
     code.put(asm_lw(T0, T2, 0));
     install_everywhere(code);
@@ -1922,12 +2151,13 @@ module tile_tb;
       registers[T2[3:0]] = new_block(far_home());
       launch(new_thread_id(), k % NODELETS, WORKLOAD_PC, registers, 1'b0);
     end
-    run_model(200000);
+    run_model(400000);
     wait_stream_sent(5000);
-    window_start = cycle + 200;
     wait_cycles(200);
+    window_start = cycle;
+    window_start_ns = $realtime;
     measuring = 1;
-    while (first_exit_cycle == 0 && cycle - window_start < 20000)
+    while (first_exit_cycle == 0 && cycle - window_start < 40000)
       @(posedge clk);
     measuring = 0;
     figure = 0.0;
@@ -1943,9 +2173,11 @@ module tile_tb;
     end
     $display("workload: window %0d to %0d cycles", window_start, cycle);
     for (int n = 0; n < NODELETS; n++)
-      $display("workload: nodelet %0d accepted %0d contexts, one every %.2f cycles; sent one every %.2f",
+      $display("workload: nodelet %0d accepted %0d contexts, one every %.3f cycles; sent one every %.3f",
                n, arrival_count[n], interval[n], interval[(n + 1) % NODELETS]);
     $display("FIGURE cycles_per_context %.2f", figure);
+    $display("FIGURE workload_start_ns %.1f", window_start_ns);
+    $display("FIGURE workload_end_ns %.1f", $realtime);
     wait_until_done("workload", 40000);
     compare_memory("workload");
   endtask
@@ -2077,6 +2309,9 @@ module tile_tb;
     out_drain_percent = $urandom_range(100, 30);
   endtask
 
+  localparam int RANDOM_FIRST = 48;
+  localparam int RANDOM_SECOND = 64;
+
   task automatic test_random();
     bit [4:0] shift;
     bit [5:0] key;
@@ -2088,33 +2323,34 @@ module tile_tb;
     $display("random: seed %0d, hash shift %0d key %02h, net_out depth %0d", seed, shift, key, out_depth);
     configure(TILE_ID, 0, 1'b1, 4'd0, 32'(key));
     configure(TILE_ID, 0, 1'b1, 4'd1, 32'(shift));
+    configure(TILE_ID, 0, 1'b1, 4'd3, SPILL_BASE);
+    configure(TILE_ID, 0, 1'b1, 4'd4, 32'(spill_need(RANDOM_FIRST, SLOTS) + $urandom_range(10)));
     randomize_ports();
     wait_stream_sent(1000);
     wait_cycles(40);
-    random_batch("random first batch", 48);
+    random_batch("random first batch", RANDOM_FIRST);
 
     // other hash settings, a code base and a thread enable mask of its own in each nodelet, and spill
     shift = 5'($urandom_range(10, 6));
     key = 6'($urandom);
     configure(TILE_ID, 1, 1'b1, 4'd0, 32'(key));
     configure(TILE_ID, 2, 1'b1, 4'd1, 32'(shift));
-    configure(TILE_ID, 0, 1'b1, 4'd3, SPILL_BASE);
     for (int n = 0; n < NODELETS; n++) begin
-      bit [31:0] enable;
-      enable = $urandom;
-      while ($countones(enable) < 8)
-        enable[$urandom_range(31)] = 1'b1;
+      bit [15:0] enable;
+      enable = 16'($urandom);
+      while ($countones(enable) < 6)
+        enable[$urandom_range(15)] = 1'b1;
       configure(TILE_ID, n, 1'b0, 4'd2, 32'h400 * $urandom_range(7, 1));
-      configure(TILE_ID, n, 1'b0, 4'd4, 32'($urandom_range(32, 4)));
-      configure(TILE_ID, n, 1'b0, 4'd5, enable);
-      $display("random: nodelet %0d code base %08h, %0d spill places, thread enables %08h", n,
+      configure(TILE_ID, n, 1'b0, 4'd4, 32'(spill_need(RANDOM_SECOND, $countones(enable)) + $urandom_range(8)));
+      configure(TILE_ID, n, 1'b0, 4'd5, {16'($urandom), enable});
+      $display("random: nodelet %0d code base %08h, %0d spill places, thread enables %04h", n,
                model.config_of[n].code_base, model.config_of[n].spill_places, enable);
     end
     $display("random: hash shift %0d key %02h", shift, key);
     randomize_ports();
     wait_stream_sent(1000);
     wait_cycles(40);
-    random_batch("random second batch", 64);
+    random_batch("random second batch", RANDOM_SECOND);
   endtask
 
   // gate-level runs fill variables without an initial value at random, so every bench state is set here
@@ -2135,14 +2371,15 @@ module tile_tb;
       hold_hits[n] = 0;
       idle_seen[n] = 0;
       code_regions[n].delete();
-      spilled_word[n].delete();
+      spill_unread[n].delete();
+      spill_read_back[n].delete();
       fill_reads[n] = 0;
       spill_writes[n] = 0;
       spill_reads[n] = 0;
       data_requests[n] = 0;
       stale_responses[n] = 0;
-      watch_address[n] = '0;
-      watch_cycle[n] = 0;
+      marker_cycle[n].delete();
+      marker_exits[n].delete();
       arrival_count[n] = 0;
       arrival_first[n] = 0;
       arrival_last[n] = 0;
@@ -2157,6 +2394,14 @@ module tile_tb;
     in_flits_sent = 0;
     in_up_cycle = 0;
     in_first_send = 0;
+    in_last_send = 0;
+    in_context_id = -1;
+    in_context_flits = 0;
+    context_sent_cycle.delete();
+    in_stall = 0;
+    in_stall_start_flits = 0;
+    in_stall_longest = 0;
+    in_stall_longest_flits = 0;
     out_owed = 0;
     out_tile_credits = 0;
     out_credit_delay = 0;
@@ -2234,6 +2479,9 @@ module tile_tb;
 
     if (!memory_quiet())
       fail("memory still holds reads at the end of the run");
+    for (int n = 0; n < NODELETS; n++)
+      if (spill_unread[n].num() != 0)
+        fail($sformatf("mem%0d spill area still holds %0d words never read back", n, spill_unread[n].num()));
     for (int n = 0; n < NODELETS; n++)
       $display("mem%0d: %0d data requests, %0d fill reads, %0d spill writes, %0d spill reads, %0d stale responses",
                n, data_requests[n], fill_reads[n], spill_writes[n], spill_reads[n], stale_responses[n]);
