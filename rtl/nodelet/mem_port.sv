@@ -72,11 +72,18 @@ module mem_port #(
   logic [2:0]  load_offset [THREADS];
 
   // channel
-  logic        req_ready_q;
-  logic        req_presented;
-  logic        req_held;
-  logic        req_accepted;
   logic        req_load;
+  logic        next_write;
+  logic [39:0] next_address;
+  logic [63:0] next_data;
+  logic [7:0]  next_mask;
+  logic [7:0]  next_tag;
+  logic        skid_valid;
+  logic        skid_write;
+  logic [39:0] skid_address;
+  logic [63:0] skid_data;
+  logic [7:0]  skid_mask;
+  logic [7:0]  skid_tag;
   logic        source_spill;
   logic        source_fill;
   logic        source_queue;
@@ -172,15 +179,11 @@ module mem_port #(
     end
   end
 
-  // mem_req_ready is registered before use, so a request is shown every second cycle and shown again until taken
   always_ff @(posedge clk) begin : channel_inputs
-    if (reset) begin
-      req_ready_q <= 1'b0;
+    if (reset)
       idle_q <= 1'b0;
-    end else begin
-      req_ready_q <= mem_req_ready;
+    else
       idle_q <= mem_idle;
-    end
   end
 
   always_ff @(posedge clk) begin : idle_seen_register
@@ -190,65 +193,86 @@ module mem_port #(
       idle_seen <= 1'b1;
   end
 
-  always_ff @(posedge clk) begin : presented_register
-    if (reset)
-      req_presented <= 1'b0;
-    else
-      req_presented <= mem_req_valid;
-  end
-
-  assign req_accepted = req_presented && req_ready_q;
-
+  // source select, spill first
   assign source_spill = spill_valid;
   assign source_fill = !spill_valid && fill_valid;
   assign source_queue = !spill_valid && !fill_valid && queue_count != 4'd0;
 
-  // load a new request when the output stage is empty and was not shown last cycle
-  assign req_load = idle_seen && !mem_req_valid && (!req_held || req_accepted) && (source_spill || source_fill || source_queue);
+  // a new request is taken from a source whenever the skid register is empty
+  assign req_load = idle_seen && !skid_valid && (source_spill || source_fill || source_queue);
   assign spill_accept = req_load && source_spill;
   assign fill_accept = req_load && source_fill;
   assign queue_pop = req_load && source_queue;
 
-  always_ff @(posedge clk) begin : held_register
+  always_comb begin : next_request
+    if (source_spill) begin
+      next_write = spill_write;
+      next_address = spill_address;
+      next_data = spill_data;
+      next_mask = 8'hff;
+      next_tag = spill_tag;
+    end else if (source_fill) begin
+      next_write = 1'b0;
+      next_address = fill_address;
+      next_data = 64'd0;
+      next_mask = 8'hff;
+      next_tag = fill_tag;
+    end else begin
+      next_write = head_write;
+      next_address = {8'd0, head_address};
+      next_data = head_lanes;
+      next_mask = head_mask;
+      next_tag = {KIND_LOAD, 1'b0, head_slot};
+    end
+  end
+
+  // two-entry output skid buffer, so mem_req_ready steers only these registers and no source waits on it
+  always_ff @(posedge clk) begin : skid_valid_register
     if (reset)
-      req_held <= 1'b0;
-    else if (req_load)
-      req_held <= 1'b1;
-    else if (req_accepted)
-      req_held <= 1'b0;
+      skid_valid <= 1'b0;
+    else
+      skid_valid <= mem_req_valid && !mem_req_ready && (skid_valid || req_load);
+  end
+
+  always_ff @(posedge clk) begin : skid_register
+    if (req_load) begin
+      skid_write <= next_write;
+      skid_address <= next_address;
+      skid_data <= next_data;
+      skid_mask <= next_mask;
+      skid_tag <= next_tag;
+    end
   end
 
   always_ff @(posedge clk) begin : valid_register
     if (reset)
       mem_req_valid <= 1'b0;
-    else if (mem_req_valid)
-      mem_req_valid <= 1'b0;
     else
-      mem_req_valid <= req_load || (req_held && !req_accepted);
+      mem_req_valid <= (mem_req_valid && !mem_req_ready) || skid_valid || req_load;
   end
 
+  // the request stays unchanged until it is taken
   always_ff @(posedge clk) begin : request_register
-    if (req_load) begin
-      if (source_spill) begin
-        mem_req_write <= spill_write;
-        mem_req_addr <= spill_address;
-        mem_req_data <= spill_data;
-        mem_req_mask <= 8'hff;
-        mem_req_tag <= spill_tag;
-      end else if (source_fill) begin
-        mem_req_write <= 1'b0;
-        mem_req_addr <= fill_address;
-        mem_req_data <= 64'd0;
-        mem_req_mask <= 8'hff;
-        mem_req_tag <= fill_tag;
+    if ((!mem_req_valid || mem_req_ready) && (skid_valid || req_load)) begin
+      if (skid_valid) begin
+        mem_req_write <= skid_write;
+        mem_req_addr <= skid_address;
+        mem_req_data <= skid_data;
+        mem_req_mask <= skid_mask;
+        mem_req_tag <= skid_tag;
       end else begin
-        mem_req_write <= head_write;
-        mem_req_addr <= {8'd0, head_address};
-        mem_req_data <= head_lanes;
-        mem_req_mask <= head_mask;
-        mem_req_tag <= {KIND_LOAD, 1'b0, head_slot};
+        mem_req_write <= next_write;
+        mem_req_addr <= next_address;
+        mem_req_data <= next_data;
+        mem_req_mask <= next_mask;
+        mem_req_tag <= next_tag;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin : channel_invariants
+    if (!reset && skid_valid)
+      assert (mem_req_valid && !req_load);
   end
 
   // responses

@@ -272,6 +272,8 @@ module regfile #(
   end
 
   // issue and response admission against the free entries
+  // every writer in D to H and every response taken but not yet written holds an entry in reserve, and the two
+  // more cover the instruction picked now and a response taken at the next edge
   assign needed = 4'(writer_count) + 4'(load_count) + 4'd2;
   assign issue_hold = free_count < needed;
   assign response_allow = !issue_hold;

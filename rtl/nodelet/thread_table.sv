@@ -192,7 +192,7 @@ module thread_table #(
   always_ff @(posedge clk) begin : evict_register
     if (reset)
       evict_request <= 1'b0;
-    else if (issue)
+    else if (issue && evict_request)
       evict_request <= 1'b0;
     else if (context_waiting && !slot_available_q && stuck_cycles == 10'd1023)
       evict_request <= 1'b1;
@@ -304,7 +304,7 @@ module thread_table #(
       if (!reset && pack_free && pack_free_slot == 5'(i))
         assert (state[i] == MOVE);
       if (!reset && recv_done && recv_done_slot == 5'(i))
-        assert (state[i] == RECV);
+        assert (state[i] == RECV && !pending[i]);
       if (!reset && load_wake && load_wake_slot == 5'(i))
         assert (state[i] == WAIT_DATA);
     end
