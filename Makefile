@@ -9,11 +9,12 @@ RTL_NODELET := $(sort $(wildcard rtl/nodelet/*.sv))
 RTL_TILE := $(sort $(wildcard rtl/tile/*.sv))
 SIM_MODELS := $(sort $(wildcard sim/macros/*.v)) sim/cells/asap7_cells.v
 
-.PHONY: all lint bench model hop ci signoff-ci signoff clean
+.PHONY: all lint bench model hop ci signoff-ci early check-floorplan-gpl signoff clean
 
 all: ci
 
 -include flow/flow.mk
+-include flow/tile.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module tile \
@@ -30,7 +31,17 @@ signoff-ci:
 	$(SIGNOFF) run signoff/nodelet.toml -j $(THREADS) --only lock,design,bench --out build/signoff/nodelet.ci
 	$(SIGNOFF) run signoff/tile.toml -j $(THREADS) --only lock,design,bench --out build/signoff/tile.ci
 
-ci: lint hop signoff-ci
+# floorplan and scan targets on the globally placed nodelet, for CI
+check-floorplan-gpl: build/nodelet/4_gpl.odb
+	DATABASE=$< LEVEL=nodelet $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/check_floorplan
+
+# signoff's early checks: the nodelet on its globally placed database, the tile on its synthesised netlist
+early: build/nodelet/4_gpl.odb build/tile/1_synth.v
+	$(SIGNOFF) run signoff/nodelet.toml -j $(THREADS) --early build/nodelet/4_gpl.odb --out build/signoff/nodelet.early
+	$(SIGNOFF) run signoff/tile.toml -j $(THREADS) -D nodelet_views=build/nodelet_views --early build/tile/1_synth.v \
+	  --out build/signoff/tile.early
+
+ci: lint hop signoff-ci nodelet-gpl check-floorplan-gpl early
 
 clean:
 	rm -rf build/*

@@ -36,3 +36,59 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# Port budgets, derived from the tile's in constraints/nodelet/budgets.sdc: the time outside the nodelet,
+# from the mean clock arrival. Memory ports leave 431 ps inside, links and control inputs 400 ps, scan
+# ports half the period.
+[[timing.port]]
+name = ["mem_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["mem_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.469]
+output_ns = [0.0, 4.469]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["egress_*", "ingress_*", "relay_*", "cfg_*", "nodelet_id*", "rst_n"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.681]
+output_ns = [0.0, 0.681]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["egress_*", "ingress_*", "relay_*", "cfg_*", "nodelet_id*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.5555]
+output_ns = [0.0, 0.5555]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# clocks and test controls carry no delay, only a driver
+[[timing.port]]
+name = ["clk", "scan_clk", "test_mode", "scan_en"]
+driver = "BUFx4_ASAP7_75t_R"

@@ -10,10 +10,9 @@ foreach macro {fakeregfile_64x64 fakeram_256x64 fakeram7_64x21} {
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
 }
 
-# drivers, loads and transitions
+# drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
-set_max_transition 150 [current_design]
 
 # port groups
 set memory_inputs [get_ports {mem_req_ready mem_rsp_valid mem_rsp_data[*] mem_rsp_tag[*] mem_idle}]

@@ -20,12 +20,6 @@ foreach clock [lsort -unique [concat $network_clock $memory_clocks $scan_clocks]
 }
 
 # Data ports are held to the tile's budgets on the core clock, 500 ps on the network and 450 ps on the
-# The tile number is tied at the chip and test_mode and scan_en change only while every clock is
-# stopped, so they are timed from the clock edge.
-set control_inputs [get_ports {tile_id[*] test_mode scan_en}]
-set_input_delay {*}[dict get $reference $network_clock] -max 0 $control_inputs
-set_input_delay {*}[dict get $reference $network_clock] -min 0 $control_inputs
-
 # memory channels. In shift they are timed on their partition's shift clock at half its period.
 proc outside_delay {clock budget} {
   if {$clock eq "clk"} {
@@ -44,9 +38,9 @@ set_output_delay {*}[dict get $reference $network_clock] -max $network_delay $ne
 set_output_delay {*}[dict get $reference $network_clock] -min 0 $network_outputs
 
 # The tile number is tied at the chip and test_mode and scan_en change only while every clock is
-# stopped, so they are timed from the clock edge.
+# stopped, so they are given a tenth of the core period outside.
 set control_inputs [get_ports {tile_id[*] test_mode scan_en}]
-set_input_delay {*}[dict get $reference $network_clock] -max 0 $control_inputs
+set_input_delay {*}[dict get $reference $network_clock] -max 111 $control_inputs
 set_input_delay {*}[dict get $reference $network_clock] -min 0 $control_inputs
 
 # memory channels

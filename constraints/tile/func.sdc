@@ -7,6 +7,10 @@ set_case_analysis 0 [get_ports test_mode]
 # functional mode: scan enable is held low
 set_case_analysis 0 [get_ports scan_en]
 
+# The shift clocks are held low outside shift. The nodelets' views clock their registers from both
+# clock pins, so the shift clocks are tied off to keep them from being timed.
+set_case_analysis 0 [get_ports {scan_clk_even scan_clk_odd}]
+
 set network_clock clk
 set memory_clocks {clk clk clk clk}
 set scan_clocks {clk clk clk clk clk}

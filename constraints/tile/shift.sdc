@@ -8,6 +8,10 @@ set_case_analysis 1 [get_ports test_mode]
 # shift mode: scan flops take their scan input and clock gates are open
 set_case_analysis 1 [get_ports scan_en]
 
+# The core clock is held low while scan_en is high. The nodelets' views clock their registers from
+# both clock pins, so the core clock is tied off to keep it from being timed.
+set_case_analysis 0 [get_ports clk]
+
 # the top, u_nodelet0 and u_nodelet2 shift on the even clock, u_nodelet1 and u_nodelet3 on the odd one
 set network_clock scan_clk_even
 set memory_clocks {scan_clk_even scan_clk_odd scan_clk_even scan_clk_odd}

@@ -5,14 +5,18 @@ read_constraints
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 
-# electrical repair and setup repair on the global placement
+# electrical repair and setup repair on the global placement; slews are held to half of Liberty's
+# 320 ps, so that long wires to the pins get buffers
 repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 50
 repair_timing -setup -repair_tns 100
 
-# legal placement
+# legal placement, and repair of the slews that legalising moved
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 50
 detailed_placement
 optimize_mirroring
 check_placement -verbose

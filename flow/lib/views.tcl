@@ -13,9 +13,9 @@ if {$view eq "lef"} {
   exit
 }
 
-# Liberty of one corner only: with several corners loaded, the fast view takes the slow
-# corner's clock-to-output and hides hold misses at the level above
-# the typical view serves power analysis, which the flow's corners leave out
+# Each Liberty view is written with its corner alone loaded, because with several corners the fast
+# view takes the slow clock-to-output and hides hold misses at the level above. The typical view
+# serves power analysis, which the flow's corners leave out.
 lassign [dict get [dict merge $corners {typical {TT 0.7}}] $view] kit_corner
 source $platform_dir/liberty_suppressions.tcl
 suppress_message STA 1111

@@ -2,7 +2,3 @@
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
-
-# the memories' clock pins hang on the register tree, not on a macro tree of their own, so that they
-# are clocked with the registers that drive them
-set clock_balance_macros 0

@@ -61,6 +61,9 @@ set east_x [snap [expr {$core_right - $rf_width}] $macro_grid_x]
 set west_x [expr {$east_x - $channel_step}]
 set pair 3
 foreach {west east} $regfile_macros {
+  if {[string map {copy_a copy_b} $west] ne $east} {
+    error "register-file macros $west and $east are not one bank of both copies"
+  }
   set pair_east_x [expr {$east_x - $pair * $pair_pitch}]
   place_macro -macro_name $west -location [list [expr {$pair_east_x - $channel_step}] $row_y] -orientation MY
   place_macro -macro_name $east -location [list $pair_east_x $row_y] -orientation R0
