@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed twice before design work, each time against the requirements and the plan alone, by working
 concrete cases through it. Rows 1 to 10 come from the first review and rows 11 to 15 from the second, which covered
-the plan after the first round of fixes. Every fix is part of the specification, and none relaxes a target.
+the plan after the first round of fixes. Every fix is part of the specification as it stands, and none relaxes a
+target.
 
-.. list-table::
+.. list-table:: Review of the plan
    :header-rows: 1
    :widths: 3 40 7 30 20
 
@@ -21,7 +22,7 @@ the plan after the first round of fixes. Every fix is part of the specification,
        enough, so a limit on the thread count does not prevent it.
      - high
      - Ingress spill into the nodelet's own memory, read back in order. The admission count is dropped.
-     - ``model/message.m``; ``+test=overflow``
+     - ``model/message.m``; ``+test=overflow``; ``+test=random`` (seeds 1 to 3)
    * - 2
      - A reset of the tile alone breaks its links. The network keeps its credits and gets as many again, so twice
        the buffer can arrive. When a context is cut after flit 2, its flits 3 and 4 arrive with no head, and
@@ -47,9 +48,9 @@ the plan after the first round of fixes. Every fix is part of the specification,
        missed by the bypass. The packer reads only the SRAM and can send an old a0. A slot freed with a write
        pending lets it land in the next arrival's registers.
      - high
-     - Picking, packing and freeing all wait until the thread's pending write has landed. The X-stage bypass
-       supplies a write made on the read edge. The unpacker owns the write ports first and a colliding write is
-       buffered.
+     - Picking, packing and freeing all wait until the thread's pending write has landed. Every write lands at
+       least two edges before the next read of its word, so no bypass is needed. The unpacker owns the write ports
+       first and a colliding write is buffered.
      - ``model/pipeline.m``; ``+test=regfile``
    * - 5
      - The packer cannot read a context in five cycles. With ports arbitrated for each copy and the pipeline
@@ -64,7 +65,8 @@ the plan after the first round of fixes. Every fix is part of the specification,
        and every fill four data writes, at least 6 accesses in 5 cycles. Fills and arrivals starve while any
        thread is ready.
      - high
-     - Flit 0 carries the instruction at the PC. Each fill word is written in an issue hold.
+     - Flit 0 carries the instruction at the PC. Fill words wait in a four-word line buffer, and each is written
+       in a cycle in which H reads nothing, made by an issue hold if need be.
      - ``+test=workload`` (cold cache, every slot ready)
    * - 7
      - A ``CODE_BASE`` write during a line fill leaves old code valid. The fill's later responses set the valid
@@ -94,11 +96,11 @@ the plan after the first round of fixes. Every fix is part of the specification,
      - The flow's constraints leave ``test_mode`` and ``scan_en`` free. Only the sign-off mode files set them.
      - sign-off of each level, shift, fast corner
    * - 11
-     - Polling livelock. 32 threads polling a flag homed at one nodelet hold all its slots, and the thread that
+     - Polling livelock. Threads polling a flag homed at one nodelet hold all its slots, and the thread that
        would store the flag waits for admission for ever. Nothing deadlocks, so a deadlock check does not see it.
      - high
-     - Eviction. After 1024 cycles of a waiting context and no free enabled slot, one ready thread without a
-       pending write is sent to its own nodelet, and its slot takes the oldest waiting context.
+     - Eviction. On the 1024th cycle in which a context waits and no slot is free and enabled, the next thread
+       picked becomes an eviction pass to its own nodelet, and its slot takes the oldest waiting context.
      - ``model/message.m`` (polling threads); ``+test=overflow``
    * - 12
      - A network init cuts a context on ``net_in_``. With flits entering the switch as they arrive, a cut context
@@ -112,8 +114,8 @@ the plan after the first round of fixes. Every fix is part of the specification,
      - The pending-write buffer overflows. Holding issue only once the buffer is full is too late, because up to
        four instructions in P to H and one load response can each still need an entry.
      - high
-     - Issue is held while the free entries are no more than the writes that P to H can still add plus one for a
-       load response. A load response is accepted only when an entry beyond those is free.
+     - Issue, and ``mem_rsp_ready`` in the next cycle, need F >= W + R + 2 free entries, with W the writers in D
+       to H and R the responses not yet written. The buffer has 10 entries.
      - ``model/pipeline.m``; ``+test=regfile``
    * - 14
      - The spill never starts at a nodelet with a disabled slot. A free slot whose ``THREAD_ENABLE`` bit is clear
@@ -121,7 +123,7 @@ the plan after the first round of fixes. Every fix is part of the specification,
      - high
      - Spill when the ingress queue holds 12 contexts and no slot is both free and enabled, the unpacker's own
        free-slot signal.
-     - ``model/message.m`` (disabled slot); ``+test=overflow``
+     - ``model/message.m`` (disabled slot); ``+test=overflow``; ``+test=random`` (seeds 1 to 3)
    * - 15
      - The plain-gate clock multiplexers switch while clocks run. A change of ``test_mode`` or ``scan_en`` can cut
        or add a pulse, so partitions shift or capture a different number of times.
@@ -129,3 +131,71 @@ the plan after the first round of fixes. Every fix is part of the specification,
      - ``test_mode`` and ``scan_en`` change only while all three clocks are held low, at least 20 ns before and
        after. Capture gives a counted number of ``clk`` pulses. The multiplexers stay plain gates.
      - scan shift simulation (shift, capture, shift)
+
+
+Review of the change to the plan
+--------------------------------
+
+The RTL changed the plan in four ways: six pipeline stages instead of five, no X-stage bypass, THREADS set to 16,
+and the memory handshake. The change was reviewed in the same way, against the requirements, the plan and the
+change alone. It found no fault in the write-back, the load write or the buffer drain without a bypass, in a load
+response against F, in the unpacker, in a slot freed and used again, in the rate with 16 threads and register-heavy
+code, in the pending-write hold rule, or in the demand on the cache ports. Its findings are below.
+
+.. list-table:: Review of the change
+   :header-rows: 1
+   :widths: 3 40 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Spill read-back writes fall outside the argument for having no bypass. If the read-back words took the
+       load-response path, several words of one slot could wait in the pending-write buffer at once. The first to
+       drain would clear the slot's pending-write flag while others still wait, and the thread could read an old
+       register.
+     - high
+     - Read-back words go to the unpacker's write stage, with its top priority on the write ports, and never to
+       the buffer. The slot stays in recv until the tenth word is written, and the responses may come in any
+       order.
+     - ``model/pipeline.m`` (read-back as a writer); ``+test=overflow`` and ``+test=random`` (seeds 1 to 3),
+       spill and read-back with registers checked against the model
+   * - 2
+     - The hold test would put the ``mem_rsp_valid`` pin into the pick loop. Counting an arriving response in the
+       test makes the pick depend on that pin, on the one-cycle path from the status flops back to themselves.
+     - medium
+     - The test counts the registered ``mem_rsp_ready`` instead, and ``mem_rsp_ready`` follows the same test, so
+       the test reads only registers.
+     - STA at placement: no path from ``mem_rsp_valid`` to the thread-table status flops
+   * - 3
+     - A fill word can wait up to four cycles for a cycle in which H reads nothing, because the issue hold that
+       makes one enters at P. Words that arrive back to back need a place meanwhile.
+     - medium
+     - None needed. The four-word line buffer holds the whole line until each word is written.
+     - ``+test=workload`` (cold cache, every slot ready); ``+test=config`` (fills under changing code bases)
+   * - 4
+     - A request channel at half rate caps local accesses. A visit with a home access and two stack stores needs
+       three requests every five cycles, more than the 2.5 such a channel gives.
+     - medium
+     - A two-entry output skid buffer, so one request leaves each cycle while ``mem_req_ready`` is high.
+     - ``+test=workload`` (one home store a visit, 5.00 cycles a context). A workload variant with two stack
+       stores a visit is not yet in the testbench.
+   * - 5
+     - A registered copy of ``mem_req_ready`` was safe only under a memory-side rule that the plan did not state,
+       and ``mem_req_valid`` could fall before the request was taken. A memory that lowers ``mem_req_ready`` in
+       the cycle in which ``mem_req_valid`` rises then loses the request or sees it change.
+     - medium
+     - ``mem_req_ready`` steers only the output and skid registers, and ``mem_req_valid`` and the request fields
+       hold until the transfer, so the memory may lower ``mem_req_ready`` in any cycle.
+     - every bench run but ``+test=workload``, in which the memory model lowers ready at random regardless of
+       valid; ``+test=random`` (seeds 1 to 3) at 40% to 100% ready
+   * - 6
+     - With 16 threads the five-cycle rate holds for load-driven migration only up to a read latency of about 55
+       cycles (61 ns), about 37 with three ALU instructions a visit, where 32 threads would cover about 135.
+     - medium
+     - Stated as a condition in the specification (Memory latency and the context rate) and in the integration
+       notes. The cycle count of the RTL there gives about 50, 32 and 130 cycles.
+     - estimate from a cycle count. The workload keeps every slot ready and does not show the bound, and a
+       workload variant with load-driven migration at a stated latency is not yet in the testbench.

@@ -63,9 +63,9 @@ Throughput and memory latency
 -----------------------------
 
 Each nodelet holds 16 threads. It sends and accepts one context every five cycles while enough of its threads are
-ready. A thread that migrates because of a load spends about 25 cycles plus the memory latency in the nodelet, so
-the five-cycle rate holds for load-driven migration only while the read latency stays below about 55 cycles (61 ns);
-with three ALU instructions per visit the bound is about 37 cycles. Longer latencies lower the rate in proportion.
+ready. A thread that migrates because of a load spends about 30 cycles plus the memory latency in the nodelet, so
+the five-cycle rate holds for load-driven migration only while the read latency stays below about 50 cycles (56 ns);
+with three ALU instructions per visit the bound is about 32 cycles. Longer latencies lower the rate in proportion.
 These figures are estimates from a cycle count of the pipeline, not from a measured run.
 
 Configuration
@@ -88,6 +88,7 @@ not included.
 Hand-off views
 --------------
 
-``make views`` writes the GDS, LEF abstract, Liberty at the slow and fast corners, netlist, SPEF and the sign-off
-SDC of each level under ``build/views/``. Each Liberty view is written in a session of its own with one corner
-loaded.
+The hand-off views are the GDS, LEF abstract, Liberty at the slow and fast corners, netlist, SPEF and the sign-off
+SDC of each level. The flow does not yet route either level, so only the nodelet's LEF abstract and Liberty exist
+(``make nodelet-views``), written from the placed nodelet with ideal clocks; they are estimates. Each Liberty view is
+written in a session of its own with one corner loaded.

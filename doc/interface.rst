@@ -195,7 +195,8 @@ Nodelet ports
      - its credit, from the neighbour
 
 Every nodelet output is driven by a register, and every nodelet input is registered before it is used, except
-``cfg_*`` and ``nodelet_id``, whose first use is a register too. The relay carries valid, head and data through one
+``cfg_*`` and ``nodelet_id``, whose first use is a register too, and ``mem_req_ready``, which drives only the load
+enables of the request output and skid registers. The relay carries valid, head and data through one
 register in each direction and each credit through one register back; it has no buffer and no flow control of its
 own. In ``u_nodelet0`` and ``u_nodelet3`` the relay inputs are tied to zero and its outputs are left open.
 
@@ -206,7 +207,9 @@ A link carries at most one flit a cycle: ``valid``, ``head`` and ``data`` in one
 other. ``head`` is 1 with the first flit of every packet and 0 with the others. A sender may send a flit only while
 its credit count is above zero, and each flit costs one credit; a receiver pulses ``credit`` once for each place that
 it frees. A receiver drops every flit from a reset until it sees a flit with ``head`` set, and drops a packet whose
-type is neither context nor configuration up to the next head.
+type is neither context nor configuration up to the next head. A nodelet's ingress and the switch's nodelet inputs
+take only contexts and drop configuration packets as well. Every dropped flit returns a credit. Inside a packet the
+receiver does not check ``head`` again; it counts five flits for a context.
 
 Inside the tile every credit counter is loaded at reset with its receiver's depth:
 
@@ -236,7 +239,9 @@ while it is in reset and for the first 4 cycles after reset ends. While either i
 counts no credit and sends nothing, and its receiver drops every flit and returns no credit; a partly sent or
 partly received packet is discarded on both sides. When both inits of a link are low, the receiver returns one
 credit for each free place, at most one a cycle. The tile's network input buffer holds 13 flits, so a network
-sender starts with no credit and receives 13.
+sender starts with no credit and receives 13; the first ``net_in_credit`` comes one cycle after the tile's init falls
+or two cycles after ``net_in_init`` falls, whichever is later. The tile counts at most 63 credits toward the network
+receiver, so that buffer may hold at most 63 flits. The shift clocks are held low outside shift.
 
 Packets
 -------
@@ -310,8 +315,9 @@ x0 is sent as zero and ignored on receipt.
    * - [31:0]
      - data
 
-A configuration flit whose tile number is not ``tile_id`` is dropped. The decoder writes the register over the
-addressed nodelets' ``cfg_`` bus a fixed number of cycles after the flit arrives.
+A configuration flit whose tile number is not ``tile_id`` is dropped. ``cfg_valid`` of the addressed
+nodelets is 1 two cycles after the flit arrives when the network input buffer is empty. A configuration flit does not
+wait for five flits, but it waits behind everything ahead of it in that buffer.
 
 Routing in the switch
 ---------------------
@@ -331,7 +337,9 @@ Memory channel
 
 A request is taken on a cycle in which both ``mem_req_valid`` and ``mem_req_ready`` are 1; a response likewise with
 ``mem_rsp_valid`` and ``mem_rsp_ready``. Every read gets exactly one response and a write gets none. Responses may
-return in any order. The memory must perform the requests of one channel in the order in which it takes them.
+return in any order. Once ``mem_req_valid`` is 1, it and the request fields stay unchanged until the request is
+taken; the memory may hold ``mem_req_ready`` at 0 in any cycle, and the nodelet can send one request a cycle. The
+memory holds ``mem_rsp_valid``, ``mem_rsp_data`` and ``mem_rsp_tag`` unchanged until the response is taken. The memory must perform the requests of one channel in the order in which it takes them.
 
 .. list-table:: Requests
    :header-rows: 1
@@ -419,13 +427,14 @@ A write of ``CODE_BASE`` marks every resident thread's prefetched instruction st
 instruction cache, and a line fill in flight when it is written sets no valid bit. A thread whose instruction is stale
 fetches again before it issues. A context already in a queue or on a link keeps the instruction that it carries.
 Clearing a ``THREAD_ENABLE`` bit stops new arrivals from taking that slot and leaves a thread already in it running.
+Writing ``SPILL_BASE`` or ``SPILL_PLACES`` while any spill place is in use gives undefined results.
 
 Threads
 -------
 
 Each nodelet has 16 thread slots, numbered 0 to 15. A thread is created by a context that arrives from the network. It runs RV32E (RV32I with registers x0 to x15)
 without CSR instructions. FENCE executes as a no-op. ECALL, EBREAK and every illegal instruction, a register number
-above 15 among them, end the thread and free its slot; nothing is sent. A load or store whose home is another nodelet
+above 15, CSR instructions and FENCE.I among them, end the thread and free its slot; nothing is sent. A load or store whose home is another nodelet
 sends the thread's context there, with the PC of that instruction, and the instruction is executed there.
 
 Test modes
@@ -468,7 +477,9 @@ While the tile is in reset no port accepts a transfer: ``net_in_credit`` is 0, `
 or flit is sent. The shift clocks have no reset.
 
 A reset of the network side alone (its init) discards what is in flight on that link and nothing else: a context cut on
-``net_in_`` never reaches a nodelet, and a context cut on ``net_out_`` is lost with its thread. A reset of the memory
+``net_in_`` never reaches a nodelet, and a context cut on ``net_out_`` is lost with its thread. A context on
+``net_in_`` that has started to leave the network input buffer when ``net_in_init`` rises is delivered. Contexts
+waiting for ``net_out_`` are kept and sent once both inits are low. A reset of the memory
 alone is not supported while the tile runs; the memory must hold ``mem_idle`` low until it has answered every read.
 
 Where requests meet

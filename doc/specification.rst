@@ -52,15 +52,18 @@ and the thread enables.
 The nodelet is hardened once and placed four times. ``u_nodelet0`` and ``u_nodelet1`` are placed R0,
 ``u_nodelet2`` and ``u_nodelet3`` MY, so that every nodelet's inner edge faces the center.
 
-Each nodelet sends one context and accepts one context every five cycles, sustained. The workload run measures
-this as ``cycles_per_context``, which must not exceed 5.0.
+Each nodelet sends one context and accepts one context every five cycles, sustained, while enough of its threads
+are ready. The workload run measures this as ``cycles_per_context``, which must not exceed 5.0. Threads that wait
+for memory hold their slots, so the rate also depends on the memory's read latency. The latency up to which a
+nodelet of 16 threads keeps the rate is derived in Memory latency and the context rate.
 
 
 Nodelet
 -------
 
-A nodelet holds up to THREADS threads. THREADS is a parameter from 16 to 32, planned at 32. It sizes the thread
-table and its pickers. The SRAMs are sized for 32 threads whatever its value.
+A nodelet holds up to THREADS threads, one in each slot of its thread table. THREADS is an RTL parameter with the
+range 16 to 32, and it is set to 16. It sizes the thread table, its pickers and the per-slot state in the register
+file and the memory port. The SRAMs are sized for 32 threads whatever its value.
 
 .. list-table:: Units of the nodelet
    :header-rows: 1
@@ -68,29 +71,31 @@ table and its pickers. The SRAMs are sized for 32 threads whatever its value.
    * - Module
      - Function
    * - ``thread_table``
-     - one row for each slot with status, PC, prefetched instruction, thread ID and the state of an outstanding
-       load or move; the one-of-THREADS ready picker and the free-slot picker
+     - one row for each slot with status, PC, prefetched instruction, stale flag, thread ID and the destination of
+       a move; the ready picker, the free-slot picker and the eviction counter
    * - ``pipeline``
-     - the five-stage interleaved RV32E pipeline, with the register-file bypass, the address adder and the home
+     - the six-stage interleaved RV32E pipeline (with ``decoder`` and ``alu``), the address adder and the home
        check
    * - ``home_hash``
      - the configured hash of a data address to a 6-bit home nodelet number
    * - ``regfile``
      - two copies of four ``fakeregfile_64x64``, read and write arbitration for each macro, the pending-write
-       buffer
+       buffer and the pending-write flags
    * - ``icache``
      - 2 KB direct-mapped instruction cache on ``fakeram_256x64`` (data) and ``fakeram7_64x21`` (tags), with the
-       valid bits in flops, and its line fill
+       valid bits in flops, and its line fill with a four-word line buffer
    * - ``mem_port``
-     - the request queue for loads and stores, arbitration of the channel between the queue, line fills and the
-       spill, and the routing of tagged responses
+     - the request queue for loads and stores, the fixed-priority choice among spill, line fill and queue, the
+       output skid buffer, the load table and the routing of tagged responses
    * - ``context_packer``
-     - reads a moving thread's row and registers, writes five flits to the egress queue and frees the slot
+     - reads a moving thread's row and registers, writes five flits to the egress queue, frees the slot, and
+       sends the egress queue's flits to the switch
    * - ``context_unpacker``
-     - reads a whole context from the ingress queue, takes a free enabled slot and writes its row and registers
+     - receives the ingress link, reads a whole context from the ingress queue or a spilled one from memory,
+       takes a free enabled slot and writes its row and registers
    * - ``ingress_spill``
      - writes the ingress queue's head context to the spill area in the nodelet's own memory when it cannot be
-       admitted, reads spilled contexts back in order, and starts an eviction when admission stalls
+       admitted, and reads spilled contexts back in order
    * - ``flit_queue``
      - 64 x 128-bit queue on two ``fakeregfile_64x64``, used once for ingress and once for egress, 12 contexts
        each
@@ -100,18 +105,46 @@ table and its pickers. The SRAMs are sized for 32 threads whatever its value.
      - the configuration registers, written over the ``cfg_`` bus
 
 SRAMs, clock gates, the clock multiplexer and synchronizers are instantiated through wrapper modules. Flops are
-reset synchronously, if at all, since the ASAP7 scan flops have no asynchronous reset pin.
+reset synchronously, if at all, since the ASAP7 scan flops have no asynchronous reset pin. The nodelet registers
+its ``rst_n`` once before use.
+
+Thread count
+~~~~~~~~~~~~
+
+THREADS is 16, the value in the accepted range of 16 to 32 that comes nearest the planned 24,000 cells. The whole
+nodelet was synthesized at both ends of the range (run record "Trial synthesis and the thread count"):
+
+.. list-table:: Trial synthesis of the nodelet
+   :header-rows: 1
+
+   * - THREADS
+     - Cells
+     - Without buffers and ties
+     - Flops
+   * - 32
+     - 38,211
+     - 34,089
+     - 7,307
+   * - 16
+     - 29,121
+     - 26,253
+     - 5,592
+
+The thread table accounts for most of the difference. Each slot holds about 90 bits of row state, and every row
+feeds the two THREADS-to-1 row multiplexers of decode and of the packer. With 16 slots, ``THREAD_ENABLE`` has bits
+[15:0] and bit 4 of the slot field in a memory tag is always 0.
 
 Thread states
 ~~~~~~~~~~~~~
 
 As in "RISC-based moving threads multicore architecture", section "Instruction select", each slot of the thread
 table has a row with its status, its PC and the instruction at that PC, loaded ahead so that issue needs no
-fetch. Each row also holds a stale flag for the instruction, the thread ID, the destination nodelet of a
-move, the destination register, size, sign and low address bits of an outstanding load, and a pending-write flag.
-The table is built from flops.
+fetch. Each row also holds a stale flag for the instruction, the thread ID and the destination nodelet of a move.
+The table is built from flops. The destination register, size, sign and low address bits of a thread's outstanding
+load are kept for each slot in ``mem_port``, and the pending-write flags in ``regfile``.
 
-The reference lists seven states. Six are used here.
+The reference lists seven states. Six are used here. The thread table encodes wait as two states, wait for data
+and wait for a line fill, so that the end of a fill wakes only the threads that wait for it.
 
 .. list-table:: Thread states
    :header-rows: 1
@@ -122,47 +155,49 @@ The reference lists seven states. Six are used here.
      - Left when
    * - free
      - the slot holds no thread
-     - reset; the packer has written the last flit of the thread's context; the thread ends
-     - the unpacker or the spill read-back takes the slot (to recv)
+     - reset; the packer has written the last flit of the thread's context; an instruction that ends the thread
+       reaches F
+     - the unpacker takes the slot for an arriving or a spilled context (to recv)
    * - recv
-     - the row and registers are being written from an arriving context
-     - the slot is taken for an arrival
+     - the row and registers are being written from an arriving or a spilled context
+     - the slot is taken
      - the last register word is written (to ready)
    * - ready
      - the thread may be picked
-     - an arrival completes; an instruction finishes without waiting; a load or line fill is answered
-     - picked (to exec); chosen for eviction (to move)
+     - an arrival completes; an instruction reaches F without waiting; the load data is written; the line-fill
+       engine goes idle
+     - picked (to exec)
    * - exec
-     - one instruction of the thread is in the pipeline
+     - one pass of the thread (an instruction, a fetch pass or an eviction pass) is in the pipeline
      - picked in P
-     - the instruction reaches F (to ready, wait, move or free)
+     - the pass reaches F (to ready, wait, move or free)
    * - wait
      - a load response or a line fill is outstanding
-     - a local load is taken by ``mem_port``; the next instruction missed in the cache
-     - the load data is written or the fill ends (to ready)
+     - a local load reaches F; the next instruction misses in the cache
+     - the load data is written, or the line-fill engine goes idle (to ready)
    * - move
      - the thread's context is to be sent
-     - a load or store hashes to another nodelet; eviction
+     - a load or store whose home is another nodelet, or an eviction pass, reaches F
      - the packer has written the context's last flit to the egress queue (to free)
 
-A thread whose row has the pending-write flag set is not picked, packed or freed. A thread whose instruction is
-stale is picked like any other, and its pass through the pipeline fetches the instruction instead of executing one
-(a fetch pass).
+A thread whose pending-write flag is set is not picked, packed or freed. A thread whose instruction is stale is
+picked like any other, and its pass through the pipeline fetches the instruction instead of executing one (a fetch
+pass).
 
 The reference's sync state holds a thread at a barrier until the synchronization wave passes ("RISC-based moving
 threads multicore architecture", sections "Multicore System" and "Thread management"), and its threads are created
 and joined by fork and join instructions. Plain RV32E has neither kind of instruction and this design implements no
 synchronization wave, so no thread can ever enter sync and the state is not encoded. Threads coordinate through
 loads and stores to a common word, which all execute at that word's home in issue order. A thread is created by a
-context arriving from the network, usually with the fetch bit set (flit 0 bit 120), and ends at ECALL, EBREAK or an
-illegal instruction.
+context arriving from the network, usually with the fetch bit set (flit 0 bit 120). It ends at ECALL, EBREAK or an
+illegal instruction. FENCE.I and every CSR instruction are illegal.
 
 Pipeline
 ~~~~~~~~
 
-The pipeline issues one instruction a cycle and never two in a row from the same thread. A thread has at most one
-instruction in flight, because its status is exec from P to F. Its next instruction therefore issues five or more
-cycles later, every register it reads has been written by then, and no ALU result is forwarded.
+The pipeline issues one instruction a cycle and never two in a row from the same thread. It has six stages, and a
+thread's status is exec from P to F, so a thread has at most one instruction in flight and its next instruction
+issues six or more cycles after the last.
 
 .. list-table:: Pipeline stages
    :header-rows: 1
@@ -170,62 +205,73 @@ cycles later, every register it reads has been written by then, and no ALU resul
    * - Stage
      - Work
    * - P
-     - ready picker; the picked row goes from ready to exec at the end of this cycle; the row's PC and instruction
-       are read
+     - ready picker; the picked row goes from ready to exec at the end of this cycle
    * - D
-     - decode and immediate; the rs1 address goes to copy A and the rs2 address to copy B of the register file
+     - the row's PC and instruction are read; decode and immediate; rs1's word is addressed in copy A and rs2's
+       word in copy B of the register file
    * - X
-     - register read data, half select and bypass; ALU; branch compare; data address rs1 + imm
+     - register read data from the macros, macro and half select, registered
+   * - E
+     - ALU; branch compare; data address rs1 + imm; next PC
    * - H
-     - home check; next PC; ALU write-back request; instruction-cache read at the next PC (at the PC for a fetch
-       pass); a local load or store enters the ``mem_port`` queue
+     - home check; ALU write-back; instruction-cache read at the next PC (at the PC for a fetch pass); a local
+       load or store is registered for the request queue
    * - F
-     - tag compare; the row is written with PC, instruction, stale flag and status
+     - tag compare; a local load or store enters the request queue; the row is written with PC, instruction, stale
+       flag and status
+
+The register-file read has a stage of its own. The macro's clock-to-output of 0.22 ns, the eight-to-one select of
+macro and half, the ALU and the branch compare add up to about 20 gate levels, which one 1.111 ns cycle cannot hold
+at SS. X therefore only selects and registers the read data, and E computes.
 
 The stages follow the reference's select, decode and execute stages ("RISC-based moving threads multicore
 architecture", sections "Instruction select" to "Calculate address and access data memory") with two changes. The
-address adder sits in X beside the ALU, so the home is known in H and no third read port is needed for a
-predecode read. A fetch miss does not re-issue a placeholder with the PC set back, but puts the thread in wait for
-the line fill.
+address adder sits in E beside the ALU, so the home is known in H and no third read port is needed for a predecode
+read. A fetch miss does not re-issue a placeholder with the PC set back, but puts the thread in wait for the line
+fill.
 
-.. list-table:: Outcome of an instruction at F
+.. list-table:: Outcome of a pass at F
    :header-rows: 1
 
-   * - Instruction
+   * - Pass
      - Row written at F
    * - ALU, LUI, AUIPC, JAL, JALR, branch, FENCE (no operation)
      - ready at the next PC
-   * - local store taken by ``mem_port``
-     - ready at the next PC
-   * - local load taken by ``mem_port``
+   * - local store
+     - ready at the next PC; the store waits in the request queue
+   * - local load
      - wait at the next PC until its data is written
-   * - local load or store with the ``mem_port`` queue full
-     - ready at the same PC, with nothing changed (replay)
    * - load or store whose home is another nodelet
      - move, keeping the PC and the instruction of the load or store
-   * - ECALL, EBREAK, illegal instruction (a register number above 15 among them)
+   * - eviction pass
+     - move to the thread's own nodelet, keeping its PC, instruction and stale flag
+   * - ECALL, EBREAK, FENCE.I, CSR instruction, any other illegal instruction (a register number above 15
+       among them)
      - free
    * - fetch pass
      - ready with the fetched instruction, or wait on a miss
 
 Whenever the row is written with a next PC, the instruction read from the cache in H goes with it. On a miss the
-instruction is marked stale and the thread waits for the line fill.
+instruction is marked stale and the thread fetches again once the line fill has ended.
 
 **Pick loop.** The ready picker chooses one of the slots that are ready and have no pending write, with rotating
-priority starting after the slot picked last, so a ready thread is picked within THREADS issue cycles. The status
-of the picked row becomes exec on the same clock edge, and the next cycle's pick already sees it. This one-cycle
-loop (status flops, request vector, rotating priority, one-hot write enable) is the critical path of the thread
-table and is kept inside it. Every hold condition is computed from registers alone, so none depends on the pick
-made in the same cycle.
+priority starting after the slot picked last, so a ready thread is passed over at most 15 times. The status of the
+picked row becomes exec on the same clock edge, and the next cycle's pick already sees it. This one-cycle loop
+(status flops, request vector, rotating priority, one-hot write enable) is the critical path of the thread table
+and is kept inside it. Every hold condition is computed from registers alone, so none depends on the pick made in
+the same cycle and no input pin reaches the loop.
 
 **Issue holds.** In a cycle with a hold the picker picks nothing and a bubble enters the pipeline. The holds are:
 
 - the pending-write rule of the register file;
-- a word of the context being packed that has not been read in time;
-- a line-fill word waiting to be written into the cache data macro;
-- the cycle in which an eviction takes a thread.
+- the request-queue rule: the queue's free entries must be at least the number of passes in D, X, E and H,
+  plus one for a request being pushed from F, plus one for the pass picked now;
+- a staging word of the packer that is due within three flit writes and has not been read;
+- a line-fill word waiting to be written while D, X and E all hold a pass.
 
-**Early address check.** The data address rs1 + imm is formed in X and hashed in H, before the access can reach the
+Because of the request-queue rule, a local load or store always finds a place in the queue and is never replayed.
+
+**Early address check.** The data address rs1 + imm is formed in E and hashed in H, before the access can reach the
 memory channel. A load or store whose home is another nodelet changes no register and sends no request. The
 thread goes to move with the PC and the instruction of that load or store, and the instruction executes in full at
 the home. The reference describes the same early decision ("the need to move a thread is determined as early as
@@ -247,8 +293,8 @@ must hold the same key and shift, and they are written before threads are launch
 Register file
 ~~~~~~~~~~~~~
 
-Each copy holds THREADS x 16 registers of 32 bits in four ``fakeregfile_64x64`` macros. A register's number selects
-its place as follows.
+Each copy holds the sixteen 32-bit registers of every slot in four ``fakeregfile_64x64`` macros. A register's
+number selects its place as follows.
 
 .. list-table:: Register placement in one copy
    :header-rows: 1
@@ -261,14 +307,15 @@ its place as follows.
      - 0 to 3
    * - word
      - {slot, register bit 3}
-     - 0 to 63
+     - 0 to 63 (0 to 31 with 16 slots)
    * - half (32-bit write mask)
      - register bit 0
      - low or high
 
 A context's sixteen registers are therefore eight words, two in each macro, and each 64-bit word is one half of a
-flit (flit 1 holds the words of x0 to x3, from macros 0 and 1). Every write goes to both copies. x0 is never
-written and reads as zero.
+flit (flit 1 holds the words of x0 to x3, from macros 0 and 1). A word belongs to one slot. Every write goes to both
+copies. x0 is written as zero when a context arrives, and no instruction writes it, so it reads as zero. A load to
+x0 wakes its thread and writes nothing.
 
 **Read ports.** Ports are arbitrated for each macro, not for each copy. In D an instruction reads rs1's macro in
 copy A and rs2's macro in copy B. At least six of the eight read ports are therefore free in every cycle, and at
@@ -277,28 +324,47 @@ either copy.
 
 **Write ports.** Each macro has one write port in each copy, used together. Priority in each cycle, per macro:
 
-#. the unpacker, on its fixed schedule;
-#. a word read back from the spill area;
-#. the pending-write buffer, oldest entry first;
-#. a new write from H or a load response.
+#. the unpacker, on its fixed schedule, for arriving contexts and for words read back from the spill area;
+#. the pending-write buffer, one entry a cycle;
+#. the write-back from H;
+#. a load write.
 
-A new write that finds its macro's port taken goes to the pending-write buffer and sets its row's pending-write
-flag. The flag clears when the entry is written. A thread has at most one entry, because it is not picked while
-its flag is set.
+A write from H or a load write that finds its macro's port taken goes to the pending-write buffer and sets its
+slot's pending-write flag. Both can go to the buffer in the same cycle. A thread has at most one entry, because it
+has at most one instruction or load outstanding and is not picked while its flag is set. The unpacker never writes
+to the buffer. The entry to drain is chosen a cycle ahead, lowest entry first, among the entries whose macro the
+unpacker does not use in the next cycle. The flag clears on the edge on which the entry is written into the macros.
 
-**Pending-write buffer.** The buffer has 8 entries of slot, register number and 32-bit value. Let F be its free
-entries at the start of a cycle and W the number of register writes that instructions in P, D, X and H can still
-add, counting the instruction being picked as a writer. The picker holds issue while F <= W + 1, which keeps one
-entry in reserve for a load response. A load response leaves the nodelet's response register only while
-F >= W + 1, and ``mem_rsp_ready`` stays low while it waits. Every write that leaves H and every accepted load
-response therefore finds an entry when its port is busy, and the buffer never overflows. Holding issue only once
-the buffer is full would be too late, because up to four instructions in P to H and one load response can each
-still need an entry after that.
+**Pending-write buffer.** The buffer has 10 entries of slot, register number and 32-bit value. At the start of each
+cycle let F be its free entries, W the instructions in D, X, E and H that can still write a register (every
+instruction in D counts, since it is not yet decoded), and R the responses that can still need an entry: one each
+for the registered ``mem_rsp_ready``, a valid response register and a valid load-write stage. The picker issues in
+a cycle, and ``mem_rsp_ready`` is asserted in the next cycle, only if
 
-**Bypass.** A macro read returns the old data when the same word is written on the read edge. X compares each
-read's macro and word with the writes performed on that edge and substitutes the written half. Writes that wait
-in the pending-write buffer are not seen by the bypass, which is why a thread with a pending write is not picked,
-packed or freed.
+   F >= W + R + 2
+
+The two added entries cover the instruction picked now and a response taken at the next edge. Issue and
+``mem_rsp_ready`` follow the same test, which reads only registers, so the ``mem_rsp_valid`` pin stays out of the
+pick loop.
+
+The rule keeps F >= W + R at the start of every cycle. A write that takes an entry is one of those counted in W or
+R and leaves the count as it does, and a new writer joins W or R only after a cycle in which the test passed with
+two entries to spare. Every write that is refused a port therefore finds a free entry, and the buffer never
+overflows. The sizing of the buffer is derived under Derivations.
+
+**No bypass.** A macro read returns the old data when the same word is written on the read edge, and the
+register file has no bypass for that case. None is needed, because no write can land on the edge of a read of the
+same word by the pipeline or the packer:
+
+- A word belongs to one slot, and the pipeline reads it only for that slot's own instructions.
+- A write-back lands on the edge that ends H. The thread reaches F one edge later and cannot be picked before the
+  cycle after F, so its next read is three edges after the write.
+- A load write or a drain of the pending-write buffer sets the thread ready, or clears its pending-write flag, on
+  the edge on which the write lands. The next pick is in the cycle after that edge, so the next read is two edges
+  after the write.
+- The unpacker writes only into a slot in recv, arriving and spilled contexts alike, and the slot is not picked
+  until its last word has landed.
+- The packer reads only a thread in move, whose last pass changed no register, and never one with a pending write.
 
 Instruction cache
 ~~~~~~~~~~~~~~~~~
@@ -306,61 +372,114 @@ Instruction cache
 The cache holds 64 lines of 32 bytes, direct-mapped. The line index is PC[10:5] and the tag PC[31:11]. The data
 macro word is {index, PC[4:3]} and PC[2] selects the instruction within it. The 64 valid bits are flops.
 
-H presents the read address to both macros in every issue cycle, and F compares the tag. A miss puts the thread
-in wait and starts a line fill if none is in flight. A thread that misses while a fill is in flight waits for that
-fill. When a fill ends, every thread waiting for a fill goes to ready with its instruction stale and fetches again,
-so a thread whose line was not the one filled misses again and starts the next fill.
+H presents the read address to both macros for every pass that goes on (not for a pass that ends the thread or an
+eviction pass), and F compares the tag. A miss puts the thread in wait and starts a line fill if none is in flight.
+A thread that misses while a fill is in flight waits too. When the fill engine goes idle, every thread waiting for
+a fill goes to ready with its instruction stale and fetches again, so a thread whose line was not the one filled
+misses again and starts the next fill.
 
 A line fill is four reads of 8 bytes at ``CODE_BASE`` + PC with bits [4:0] replaced by 0, 8, 16 and 24. One fill is
-in flight at a time. Each returned word requests one issue hold and is written into the data macro in the cycle in
-which that bubble is in H, because the cache macros have one port each and H reads them whenever it holds an
-instruction. The tag and the valid bit are written with the last word.
+in flight at a time. The responses may return in any order and are held in a four-word line buffer. Each word is
+written into the data macro, with the tag into the tag macro, in a cycle in which H reads nothing, because the
+cache macros have one port each. While a word waits and D, X and E all hold a pass, the picker holds issue
+to make such a cycle. The line's valid bit is set with its last word.
 
-A ``CODE_BASE`` write clears every valid bit and marks every row's instruction stale, including the instructions
-read in H and F in that cycle. A fill in flight completes its four reads but sets no valid bit, and the next fill
-starts after its last response. A context that has already left its slot is not changed.
+A ``CODE_BASE`` write clears every valid bit, and marks stale the instruction of every row and of every pass in D
+to F. A fill in flight is cancelled by a generation bit that it carries in its tags and that the write flips. Its
+remaining requests are still sent, its responses are counted and dropped, and the fill engine goes idle after the
+last one. A context that has already left its slot is not changed.
 
 Memory channel
 ~~~~~~~~~~~~~~
 
-``mem_port`` has three request sources: the request queue of loads and stores, the line fill and the spill. The
-request queue has 4 entries and is filled in H in pipeline order. One request leaves each cycle, with rotating
-priority among the sources. Since the queue keeps pipeline order and the memory performs a channel's requests in
-the order it takes them, loads and stores to one address are performed in issue order. Line fills and spill
-traffic use the code image and the spill area, which software keeps apart from data, so their order against loads
-and stores is free.
+``mem_port`` takes requests from three sources at fixed priority:
 
-The tag names the source and the slot (loads) or word (fills and spill reads). Its encoding is internal. Responses
-are routed as follows:
+#. the spill, with read-back reads ahead of spill writes;
+#. the line fill;
+#. the request queue of loads and stores.
 
-- a load response is aligned and sign- or zero-extended from the 64-bit word, written to the register file or
-  the pending-write buffer, and its thread goes to ready;
-- a fill response goes to the cache as above;
-- a spill read response goes to the row or a register word of the slot reserved for the read-back.
+The request queue has 8 entries and is written at F in pipeline order. The request-queue rule of the picker keeps
+a place for every instruction from D to F. Since the queue keeps pipeline order and the memory performs a channel's
+requests in the order in which it takes them, loads and stores to one address are performed in issue order. Line
+fills and spill traffic address the code image and the spill area, which software keeps apart from data, so their
+order against loads and stores is free.
 
-While ``rst_n`` is low nothing is taken or sent. After reset ``mem_port`` takes and drops every response and sends
-no request until it has seen ``mem_idle`` high. Stale responses therefore cannot be matched to new
-requests that happen to reuse their tags.
+**Request path.** Every ``mem_req_*`` output is driven from a register. A request taken from a source goes into the
+output register, or into a skid register when the output register still holds a request that has not been taken,
+so the two registers form a two-entry skid buffer. Once ``mem_req_valid`` is asserted, it and the request fields
+hold until the memory takes the request. A new request is taken from a source whenever the skid register is empty,
+so one request leaves each cycle while ``mem_req_ready`` is high, and a request leaves its source up to two cycles
+before the memory takes it. ``mem_req_ready`` drives only the load enables of the output and skid registers. It is
+the one nodelet input, apart from ``cfg_*`` and ``nodelet_id``, that is used before a register, and its path to
+those registers is timed within the nodelet's memory-channel budget.
+
+**Tags.** Bits [7:6] of a tag name the kind of read:
+
+.. list-table:: Read tags
+   :header-rows: 1
+
+   * - Read
+     - [7:6]
+     - [5:0]
+   * - load
+     - 00
+     - 0, slot [4:0]
+   * - line fill
+     - 01
+     - generation, 000, word [1:0]
+   * - spill read-back
+     - 10
+     - 00, word [3:0]
+
+Writes get no response. A store carries the load format with its slot, and a spill write carries 0.
+
+**Response path.** ``mem_rsp_ready`` is a register. A response is taken in a cycle in which ``mem_rsp_valid`` and
+``mem_rsp_ready`` are both high, and is registered and routed by its tag:
+
+- a load response is aligned and sign- or zero-extended from the 64-bit word, using the slot's entry in the load
+  table, and registered again in the load-write stage, from which it is written to the register file or the
+  pending-write buffer while its thread goes to ready;
+- a fill response goes to the line buffer;
+- a spill read response goes to the unpacker's write stage.
+
+A load's data therefore lands two edges after the response is taken.
+
+While the nodelet is in reset, ``mem_req_valid`` and ``mem_rsp_ready`` are low. After reset ``mem_port`` sends no
+request until it has seen ``mem_idle`` high, and until then it holds ``mem_rsp_ready`` high and drops every response,
+so a response to a request from before the reset is never taken for a new one. From then on ``mem_rsp_ready``
+follows the pending-write rule.
 
 Context packer and unpacker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-**Packer.** The packer takes threads in state move with rotating priority. It builds flit 0 from the row (type,
-destination, source ``nodelet_id``, thread ID, PC, instruction, and the fetch bit from the stale flag) and reads the
-eight register words into a staging register. It writes the five flits to the egress queue on five consecutive
-cycles, and only when the queue has room for all five. The slot becomes free when the last flit is written.
+**Packer.** The packer takes threads in move, lowest slot first, and skips a thread with a pending write. It builds
+flit 0 from the row (type, destination, source ``nodelet_id``, thread ID, PC, instruction, and the fetch bit from the
+stale flag) and reads the eight register words into a staging register while the previous context's flits are
+still being written. It writes a flit to the egress queue in each cycle in which the flit's words are staged and
+the queue has a free place. The slot becomes free on the edge on which the last flit is written.
 
-Staging overlaps sending. A staging word is refilled with the next context's word as soon as the flit that carried
-it has been written, and is due when the next context's flit is written five cycles later. When a word has still
-not been read one cycle before the last cycle in which it can be, the picker holds issue once. That bubble reaches
-D in time to leave both ports of every macro to the packer, so a context always leaves in five cycles. The egress
-side may read a flit in the cycle after it is written.
+A staging word is refilled with the next context's word as soon as the flit that carried it has been written. The
+packer reads through the ports that the pipeline leaves free. When a word that is due within three flit writes has
+still not been read, the picker holds issue, and the bubble reaches D a cycle later and leaves both ports of every
+macro to the packer. A context therefore leaves in five cycles while the egress queue has room.
 
-**Unpacker.** The unpacker starts on a context only when all five of its flits are in the ingress queue and a
-slot is both free and enabled. It takes the lowest-numbered such slot (free-slot picker) and sets it to recv. It
-reads one flit a cycle and writes each register flit's two words in the cycle after, on a fixed schedule that
-ends within five cycles. The row is written from flit 0, with the stale flag set from the fetch bit, and the slot
-goes to ready after the last word. An ingress credit is returned for each flit read.
+**Egress.** A flit is read from the egress queue whenever the queue is not empty and a credit for the switch's input
+buffer is left, and goes out through the egress register. The credit counter starts at that buffer's depth, 8 for
+``u_nodelet0`` and ``u_nodelet3`` (behind a relay) and 6 for the others, which the nodelet derives from
+``nodelet_id``, and each returned credit is registered on entry. The head bit is set on every fifth flit, counted
+from reset. The flits of one context may leave with gaps while credits are short.
+
+**Ingress.** Flits on the ``ingress_`` link are registered on entry. From reset until a flit with its head bit set,
+and for every packet other than a context (configuration packets included), flits are dropped. The rest are written
+into the ingress queue. One credit is returned for each flit read from the queue, by the unpacker or the spill, and
+for each flit dropped, at most one a cycle.
+
+**Unpacker.** The unpacker starts on a context when at least five flits are in the ingress queue and a slot is both
+free and enabled, unless a spilled context is waiting or a spill is in progress. It takes the lowest-numbered such
+slot (free-slot picker) and sets it to recv. It reads one flit a cycle and writes each flit one cycle after its
+read. Flit 0 goes to the row, with the stale flag set from the fetch bit, and each of flits 1 to 4 to two register
+words in one pair of macros, x0 as zero. The slot goes to ready on the edge on which flit 4's words land, six edges
+after the slot was taken.
 
 **Fetch bit.** Flit 0 bit 120 lets a context travel without a valid instruction. A thread is launched with it set,
 since the sender does not know the instruction, and the packer sets it for a thread whose instruction is stale
@@ -371,41 +490,45 @@ Ingress spill and eviction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 **Admission order.** A slot that is free and enabled goes to the oldest waiting context: a spilled context first,
-then the ingress queue's head. A context waiting in the ingress queue is not admitted while the spill area holds
-one.
+then the ingress queue's head. No context is taken from the ingress queue while a spilled context waits to be read
+back or a spill is in progress.
 
-**Spill.** The head context is spilled when the ingress queue holds 12 contexts and no slot is both free and
-enabled, as given by the free-slot picker that the unpacker uses. A slot that is free but disabled in
-``THREAD_ENABLE`` therefore does not prevent a spill. If it did, the unpacker could not use that slot, the queue
-would never drain, and the deadlock that the spill exists to break would return. The spill area is a ring of
-``SPILL_PLACES`` places of 128 bytes at ``SPILL_BASE``. Words 2f and 2f + 1 of a place hold bits [63:0] and [127:64]
-of flit f. The spill reads the five flits from the ingress queue, issues the ten writes and returns an ingress
-credit for each flit read. A place may be read back once all ten of its writes have been taken by the memory.
+**Spill.** The head context is spilled when the ingress queue holds at least 60 flits (12 contexts), no slot was
+both free and enabled in the previous cycle, and fewer than ``SPILL_PLACES`` places are in use. The slot test is the
+free-slot picker's, registered, so a slot that is free but disabled in ``THREAD_ENABLE`` does not prevent a spill.
+If it did, the unpacker could not use that slot, the queue would never drain, and the deadlock that the spill
+exists to break would return. The spill area is a ring of ``SPILL_PLACES`` places of 128 bytes at ``SPILL_BASE``.
+Words 2f and 2f + 1 of a place hold bits [63:0] and [127:64] of flit f. The spill reads each flit from the ingress
+queue before its two writes and returns an ingress credit for each flit read. A place may be read back once all ten
+of its writes have reached the output stage of ``mem_port``, since the channel performs them before any later read.
 
-**Read-back.** When the spill area holds a context and a slot is free and enabled, that slot is reserved (recv)
-and the ten reads of the oldest place are issued. Each response is written straight into the reserved slot, since
-each 64-bit word is one register word or half of the row's flit 0. The slot goes to ready after the tenth
-response. The place is released when its tenth read has been taken by the memory, which is safe because the
-memory performs a later write to that place after these reads. One read-back is in flight at a time. A write of
-``SPILL_BASE`` or ``SPILL_PLACES`` does not move the ring's pointers, so software writes these registers only while
-the spill area is empty. With ``SPILL_PLACES`` = 0 the spill is off.
+**Read-back.** When a place is readable and a slot is free and enabled, the unpacker reserves the slot (recv) and the
+ten reads of the oldest place are issued in order. The responses may return in any order. Each goes to the
+unpacker's write stage by its word number: word 0 to the row's PC and instruction, word 1 to its thread ID and stale
+flag, and words 2 to 9 to the register words, with x0 written as zero. These writes have the unpacker's priority on
+the write ports and never enter the pending-write buffer. The slot goes to ready when the tenth response has been
+written. The place is released when its tenth read reaches the output stage, since the channel performs any later
+write to that place after those reads. One read-back is in flight at a time. With ``SPILL_PLACES`` = 0 the spill is
+off. A write of ``SPILL_BASE`` or ``SPILL_PLACES`` while any place is in use gives undefined results.
 
-**Eviction.** Threads that keep all slots busy can hold out an arrival for ever. For example, 32 threads polling a
+**Eviction.** Threads that keep all slots busy can hold out an arrival for ever. For example, 16 threads polling a
 flag homed at one nodelet occupy every slot there, while the thread that would store the flag waits in the ingress
-queue. A counter therefore counts the cycles in which a context waits for admission (the ingress queue or the
-spill area is not empty) and no slot is both free and enabled. It clears whenever a context is admitted or the
-condition lapses. When it reaches 1024 the nodelet evicts one thread that is ready and has no pending write,
-chosen with rotating priority among all slots. The picker holds issue in that cycle, the thread goes to move with
-its own ``nodelet_id`` as destination, and the counter clears. The evicted context travels through the egress
-queue and the switch back into its own ingress queue, behind the contexts already waiting, and the slot it frees
-takes the oldest waiting context. At most one eviction happens in 1024 cycles.
+queue. A counter therefore counts the cycles in which a context waits for admission (at least five flits in the
+ingress queue, or a spilled context ready to be read back) and no slot was free and enabled. It clears whenever
+either condition lapses. On the 1024th such cycle an eviction is requested, whatever issues in that cycle. The next
+thread that the ready picker issues becomes the eviction. It passes through the pipeline as a no-op and at F goes to
+move with its own ``nodelet_id`` as destination, keeping its PC, its instruction and its stale flag, which becomes
+the fetch bit. No separate hold is needed. The evicted context travels through the egress queue and the switch back
+into its own ingress queue, behind the contexts already waiting, and the slot it frees takes the oldest waiting
+context. The counter stays clear while a request is pending, so evictions are at least 1024 cycles apart.
 
 Configuration
 ~~~~~~~~~~~~~
 
-``nodelet_config`` holds the registers of the Interface chapter and takes one write a cycle from the ``cfg_`` bus.
-A write takes effect for every instruction picked after the register is written. ``THREAD_ENABLE`` bits above
-THREADS - 1 are ignored. Clearing a bit keeps out new arrivals and does not stop a thread already in the slot.
+``nodelet_config`` holds the registers of the Interface chapter and takes one write a cycle from the ``cfg_`` bus,
+on the edge that ends the cycle in which ``cfg_valid`` is high. A write takes effect for every instruction picked
+after the register is written. ``THREAD_ENABLE`` bits above THREADS - 1 are ignored. Clearing a bit keeps out new
+arrivals and does not stop a thread already in the slot.
 
 
 Tile top
@@ -417,19 +540,25 @@ Tile top
    * - Module
      - Function
    * - ``context_switch``
-     - five inputs (four nodelets, network) with their input buffers; six outputs (four nodelets, ``net_out_``,
-       overflow queue); route and arbitration in the arrival cycle; one output register; credits; link init
+     - five inputs (four nodelets, network) with their input buffers (``input_buffer``); six targets (four
+       nodelets, ``net_out_``, overflow queue), each with a ``round_robin_arbiter``; route and arbitration at the
+       front of each buffer; one output register; credits; link init
    * - ``overflow_queue``
      - 25 contexts on two ``fakeregfile_128x64`` (125 of 128 flit words), with a separate order for each
        destination nodelet
    * - ``config_decoder``
      - takes configuration flits from the network input buffer and writes them over the ``cfg_`` bus
 
+The top synthesizes to about 14,850 cells against the planned 10,000, within the ceiling of 20,000. The depths of
+the switch input buffers alone fix 5,289 flops (41 places of 129 bits).
+
 Context switch
 ~~~~~~~~~~~~~~
 
-**Input buffers.** Each input buffer covers its credit loop (see Derivations). A flit that finds its output
-register free passes into it in its arrival cycle without taking a place.
+**Input buffers.** Each input buffer covers its credit loop (see Derivations). A place holds a flit and its head bit,
+129 bits, and each place has a clock gate of its own that opens only when a flit is written into it. A flit that
+reaches an empty nodelet buffer is presented at the buffer's front in its arrival cycle and passes on without
+taking a place if it is taken at once.
 
 .. list-table:: Switch inputs
    :header-rows: 1
@@ -451,44 +580,65 @@ register free passes into it in its arrival cycle without taking a place.
      - 13
      - store and forward: a context enters the switch only when all five flits are in the buffer
 
-**Routing.** A context is routed by flit 0 when it reaches the front of its buffer. A context whose tile number
-differs from ``tile_id`` is sent to ``net_out_``. A destination on this tile goes to its nodelet if that nodelet's
-ingress credit is at least five and the overflow queue holds no context for it, otherwise to the overflow queue if
-that has a free place, and otherwise waits at the front of its buffer. A nodelet input drops a packet of any type
-other than context. The network input hands a configuration flit to ``config_decoder`` and drops any other type that
-is not a context.
+**Routing.** A packet is routed by its first flit when that flit reaches the front of its buffer. A context whose
+tile number differs from ``tile_id`` goes to ``net_out_``, from any input, so a network context for another tile
+goes back out. A context for a nodelet of this tile goes to that nodelet if its ingress credit is at least five and
+the overflow queue holds no context for it, otherwise to the overflow queue if that has a free place, and otherwise
+waits at the front of its buffer. The switch does not check head bits inside a context. A granted output takes the
+next four flits of its input as the rest of the context.
 
-**Arbitration.** Each output grants one requesting input with rotating priority, so neither of two inputs that
-want one output waits for more than five contexts of the other. The overflow queue's oldest context for a nodelet
-is sent ahead of any new arrival for that nodelet. A granted output carries the five flits of its context before
-it is granted again. A nodelet output takes five credits at its grant. ``net_out_`` sends a flit while it has a
-credit.
+At a nodelet input every packet other than a context is dropped, configuration packets included. At the network
+input a configuration flit is handed to ``config_decoder`` when it reaches the front of the buffer. It does not wait
+for five flits, but it does wait behind everything ahead of it in the buffer. Any other flit that starts no context
+is dropped. Every dropped flit returns a credit.
+
+**Arbitration.** Each target has a round-robin arbiter over the five inputs, so a waiting input is passed over at
+most four times. The overflow queue's oldest context for a nodelet is sent ahead of any new arrival for that
+nodelet. A granted output carries the five flits of its context before it is granted again. A nodelet output takes
+five credits at its grant, so it never waits for a credit in the middle of a context. ``net_out_`` sends each flit
+only while it has a credit, so a context may leave the tile with gaps.
 
 **Credits and reset.** Every credit counter inside the tile is loaded at reset with its receiver's depth (the
 Interface chapter lists them), and the top and the nodelets leave reset on the same edge. No credit can therefore
 be sent into logic that is still in reset, and none is owed after reset. The credits toward the network start at
-zero and come back from the network receiver after both inits of ``net_out_`` have ended.
+zero and come back from the network receiver after both inits of ``net_out_`` have ended. That counter has 6 bits,
+so the network receiver's buffer may hold at most 63 flits.
 
-**Network reset.** The network's init (``net_in_init``) discards the network input buffer and any partial context
-in it, so a cut context never reaches a nodelet. The one exception is a context that the switch has already started
-to take, which is complete in the buffer and is finished. Credits are then returned only for free places. When the
-network receiver's init (``net_out_rx_init``) rises during a context on ``net_out_``, its remaining flits are read
-from their input buffer and dropped, and that context is lost with its thread.
+**Link init.** One register drives both ``net_in_rx_init`` and ``net_out_init``. It is high during reset and for
+4 cycles after. ``net_in_init``, ``net_out_rx_init`` and ``net_out_credit`` are registered on entry. The registered
+inits act one cycle late, so the raw ``net_in_init`` also stops a credit and the raw ``net_out_rx_init`` also stops
+a flit in the cycle in which they rise. The first ``net_in_credit`` follows one cycle after the tile's own init
+falls, or two cycles after ``net_in_init`` falls, whichever is later.
+
+**Network reset.** When ``net_in_init`` rises, a network context that has started to leave the buffer is finished,
+and the rest of the buffer is discarded, so a cut context never reaches a nodelet. The credits owed to the sender
+are set to 13 less the flits kept. When ``net_out_rx_init`` rises during a context on ``net_out_``, the rest of that
+context is drained from its input buffer and dropped, and the context is lost with its thread. Contexts that wait
+for ``net_out_`` stay in their input buffers until both inits have ended and credits return.
 
 Overflow queue
 ~~~~~~~~~~~~~~
 
-A context takes one place of five flit words. The queue keeps a list of places for each destination nodelet and a
-free list, in flops, so one full nodelet blocks no other. It writes one flit and reads one flit a cycle, so it
-accepts and delivers one context every five cycles. It holds contexts for local nodelets only.
+A context takes the lowest-numbered free place of five flit words. The queue keeps a list of places for each
+destination nodelet, in flops, so one full nodelet blocks no other. It writes one flit and reads one flit a cycle.
+The reader serves the four destinations round robin, one context at a time. It sends a context for a nodelet only
+while that nodelet has five ingress credits and its output is free, or is finishing a context from the overflow
+queue, so a drain that follows a context sent directly waits one idle cycle. The queue holds contexts for local
+nodelets only.
+
+A context for a nodelet goes to the overflow queue whenever the queue already holds one for it. Traffic for a
+nodelet that has once overflowed therefore stays on the overflow path until that nodelet's list is empty, and the
+reader's rate of one context every five cycles is shared among the nodelets in that state. With two of them, a
+bench run has measured 9.82 cycles a context, while the workload run measures 5.00. This is a known weakness of the
+switch and is to be watched in chip-level traffic.
 
 Configuration decoder
 ~~~~~~~~~~~~~~~~~~~~~
 
 A configuration flit whose tile number is ``tile_id`` is decoded when it reaches the front of the network input
 buffer. The decoder drives ``cfg_valid`` to the addressed nodelet, or to all four when the all bit is set, on the
-next edge, and the nodelet's register is written on the edge after. The register is therefore written two cycles
-after the flit leaves the buffer. A configuration flit waits behind a context ahead of it in the buffer.
+next edge, and the nodelet's register is written on the edge after. With the buffer empty, ``cfg_valid`` is high
+two cycles after the flit arrives. A configuration flit for another tile is dropped.
 
 Link relay
 ~~~~~~~~~~
@@ -515,8 +665,8 @@ of enabled slots of n, the spill area then holds at most T - E - 11 contexts. Th
 
    ``SPILL_PLACES`` >= T - E - 10
 
-A chip that cannot bound T for a nodelet uses its total thread count. For example, 2,048 threads and 32 enabled
-slots need 2,006 places, 2,006 x 128 bytes (about 257 kB) of the nodelet's memory. The integration notes carry
+A chip that cannot bound T for a nodelet uses its total thread count. For example, 2,048 threads and 16 enabled
+slots need 2,022 places, 2,022 x 128 bytes (about 259 kB) of the nodelet's memory. The integration notes carry
 the condition over to the chip.
 
 
@@ -596,6 +746,7 @@ The flow's constraints leave ``test_mode`` and ``scan_en`` free, so that shift p
 and get hold repair. Only the sign-off mode files set them by case analysis. In shift the offset of the two shift
 clocks gives every path between partitions of different phase half a period for setup and half a period for hold.
 
+
 Reset
 ~~~~~
 
@@ -613,13 +764,16 @@ clock domain. The shift clocks have no reset.
    * - ``rst_n`` (the tile)
      - every thread, queue, buffer, credit counter and configuration register to its reset value; every transfer
        in flight inside the tile is discarded
-     - no port accepts a transfer; both network inits are held for 4 cycles after; stale memory responses are
-       dropped until ``mem_idle``
+     - no port accepts a transfer; ``net_in_rx_init`` and ``net_out_init`` are high during reset and for 4 cycles
+       after; stale memory responses are taken and dropped until ``mem_idle`` is seen
    * - ``net_in_init`` (the network sender)
-     - the network input buffer and any partial context are discarded, except a context already entering the switch
-     - ``net_in_credit`` stays low until both inits are low
+     - the rest of the network input buffer is discarded, except a context that has started to leave it; the
+       credits owed are set to 13 less the flits kept
+     - ``net_in_credit`` stays low while either init is high, and the first credit comes two cycles after
+       ``net_in_init`` falls
    * - ``net_out_rx_init`` (the network receiver)
-     - the context being sent on ``net_out_`` is dropped with its thread
+     - the rest of the context being sent on ``net_out_`` is drained and dropped with its thread; contexts waiting
+       for ``net_out_`` stay in their input buffers
      - nothing is sent until both inits are low and credits return
    * - memory alone
      - not supported while the tile runs
@@ -680,7 +834,9 @@ Budgets
    * - tile ports
      - network 500 ps in and out; memory channels 450 ps; in func and capture, from the mean clock arrival
    * - nodelet ports
-     - 300 ps between each port and its register, in each direction; the top keeps the rest of the tile's budget
+     - inside the nodelet, between each port and its register: 431 ps on the memory channel (a cycle less the
+       tile's 450 ps, 200 ps of top wiring and the uncertainty), 400 ps on link and control ports, half the
+       shift period on scan ports; the rest of the period lies outside
    * - skew between partitions
      - 30 ps at each boundary and corner, kept by the tile's tree
    * - hold inside a nodelet
@@ -690,7 +846,7 @@ Budgets
    * - macro power
      - 1.5 mW for each register-file and queue macro, 2 mW for each cache macro
    * - cells
-     - about 24,000 a nodelet and 10,000 in the top (estimates); the ceilings are 48,000 and 20,000
+     - about 24,000 a nodelet and 10,000 in the top (plan); the ceilings are 48,000 and 20,000
    * - SLVT cells
      - at most 32% of cells
    * - hold buffers
@@ -704,16 +860,17 @@ Budgets
 Floorplan
 ---------
 
-The outline follows from the first synthesis. A nodelet's area is its own cell and macro area divided by 53%, at an
-aspect ratio of 1.5:1, and the center is given whatever width remains. With the estimates of the Derivations section
-this gives nodelets of about 144 x 96 um, a center about 92 um wide and a strip of about 700 x 102 um (6.9:1).
+The outline follows from synthesis. The flow sizes each nodelet from its own synthesized cell and macro area at 53%
+and an aspect ratio of 1.5:1. The center is 90.72 um wide, set from the top's first synthesis so that the top's own
+cells fill the center and the south band to about 30%. With the estimates of the Derivations section the nodelets
+are about 144 x 96 um and the strip about 699 x 102 um (6.9:1).
 
 .. code-block:: text
 
    north:               net_in_ | net_out_
    +----------+--+----------+--+----------+--+----------+--+----------+
    |u_nodelet0|  |u_nodelet1|  |  center  |  |u_nodelet2|  |u_nodelet3|
-   |   R0     |8 |   R0     |8 |  92 um   |8 |   MY     |8 |   MY     |
+   |   R0     |8 |   R0     |8 | 90.72 um |8 |   MY     |8 |   MY     |
    | 144 x 96 |um| 144 x 96 |um|          |um| 144 x 96 |um| 144 x 96 |
    +----------+--+----------+--+----------+--+----------+--+----------+
    south band, 4 um: clocks, reset, configuration, test
@@ -722,9 +879,8 @@ this gives nodelets of about 144 x 96 um, a center about 92 um wide and a strip 
 The channels between partitions are 8 um (at most 10) and hold no cells, because ASAP7 rows narrower than 14 um
 beside a macro get no tap cells. Below the nodelets a band of top rows 4 um high runs along the south edge. Over a
 nodelet the top has only M7 for signals, and M7 is north-south only, so east-west top wiring cannot cross a
-nodelet. The end
-nodelets' links therefore pass through the next nodelet's ``link_relay``, and clock, reset, configuration and test
-signals run east-west in the south band.
+nodelet. The end nodelets' links therefore pass through the next nodelet's ``link_relay``, and clock, reset,
+configuration and test signals run east-west in the south band.
 
 .. list-table:: Pins of the tile
    :header-rows: 1
@@ -777,13 +933,14 @@ the north pins.
      - M1 to M7 (M7 north-south only)
      - M7 stripes down to the nodelets' M6 straps, M8 (horizontal) and M9 (vertical) mesh from the bumps
 
+
 Power
 -----
 
 Bumps stand on a 50 um pitch over the whole strip, VDD and VSS alternating, which is 14 columns in 2 rows over
-700 x 102 um. The M9 and M8 mesh spreads their current over the strip, and vertical M7 stripes carry it down to the
-nodelets' horizontal M6 straps, since M8 and M6 run in the same direction. The bump locations are the
-supply sources in the sign-off IR analysis.
+about 700 x 102 um. The M9 and M8 mesh spreads their current over the strip, and vertical M7 stripes carry it down
+to the nodelets' horizontal M6 straps, since M8 and M6 run in the same direction. The bump locations are the supply
+sources in the sign-off IR analysis.
 
 The static IR limit is 3% per rail, taken at 1.25 times the peak functional power (every thread ready, contexts
 moving at full rate). Drop scales with current, so this is 2.4% at the peak workload that sign-off simulates. The
@@ -800,8 +957,8 @@ over the strip and about 2.5 W/mm2 over a nodelet, so the top mesh needs wide M8
 Derivations
 -----------
 
-Figures marked as estimates rest on the first cell estimates or on the abstract and typical-only SRAM models, and
-are replaced by measured figures as runs report them.
+Figures marked as estimates rest on the plan's cell estimates, on a cycle count, or on the abstract and
+typical-only SRAM models, and are replaced by measured figures as runs report them.
 
 Macros
 ~~~~~~
@@ -837,31 +994,35 @@ Macros
 
 The tile has 4 x 14 + 2 = 58 macros. The two ``fakeregfile_128x64`` (8.36 x 33.6 um) of the overflow queue add
 561.8 um2. The SRAM depths follow from the flit size: a queue holds floor(64 / 5) = 12 contexts and the overflow
-queue floor(128 / 5) = 25. One register-file copy holds 32 x 16 x 32 bits = 16 Kbit, exactly four 64 x 64 macros.
+queue floor(128 / 5) = 25. The register file is sized for 32 threads, the most that THREADS allows: one copy then
+holds 32 x 16 x 32 bits = 16 Kbit, exactly four 64 x 64 macros. With THREADS = 16 words 0 to 31 of each macro are
+used.
 
 Outline
 ~~~~~~~
 
-A nodelet holds 3,700 um2 of cells (estimate) and 3,573 um2 of macros, 7,273 um2 in all. At 53% that needs
-13,723 um2, which at 1.5:1 is 143.5 x 95.7 um. Rounded to 144 x 96 um (13,824 um2) the start is 52.6%.
+A nodelet holds about 3,700 um2 of cells (estimate) and 3,573 um2 of macros, 7,273 um2 in all. At 53% that needs
+13,723 um2, which at 1.5:1 is 143.5 x 95.7 um. Rounded to 144 x 96 um (13,824 um2) the start is 52.6%. The flow
+repeats this calculation on the synthesized netlist.
 
-The top holds about 2,800 um2 (estimate, 562 um2 of it macros). In a center 92 um wide and 102 um high (9,384 um2)
-it starts near 30%, which leaves room for the switch's converging buses.
+The top's first synthesis gave about 3,130 um2 of cells, beside 562 um2 of overflow macros. The center width of
+90.72 um is chosen so that the top's own utilization, over the center and the south band, starts near 30%, which
+leaves room for the switch's converging buses. The flow stops if it leaves the range of 25% to 35%.
 
-.. list-table:: Strip
+.. list-table:: Strip (estimate)
    :header-rows: 1
 
    * - Direction
      - Sum
      - um
    * - width
-     - 4 nodelets x 144 + 4 channels x 8 + center 92
-     - 700
+     - 4 nodelets x 144 + 4 channels x 8 + center 90.72
+     - 699
    * - height
      - nodelet 96 + south band 4 + north margin 2
      - 102
 
-The aspect ratio is 700 / 102 = 6.9:1, against about 7:1 in the requirements.
+The aspect ratio is 699 / 102 = 6.9:1, against about 7:1 in the requirements.
 
 The register-file row is 4 x (2 x 8.36 + 14) = 123 um, which fits the 144 um edge with 21 um to spare at the outer
 end. A row of all twelve 64 x 64 macros would be 12 x 8.36 = 100 um, leaving channels of about 5 um with no tapped
@@ -948,22 +1109,68 @@ at most one issue cycle a context. Writes average at most 8 + 5 = 13 of 20. Code
 cycle (a0 and a1 back to back) asks 5 + 2 = 7 writes of its 5, and the pending-write hold then slows issue to what
 the macro can take while the unpacker keeps its rate.
 
-The pending-write rule can issue only when F >= W + 2, and W reaches 4 with writers in P, D, X and H, so the buffer
-needs at least 6 entries. It has 8, which lets two entries wait for a port without holding issue.
+Pending-write buffer
+~~~~~~~~~~~~~~~~~~~~
+
+The pending-write rule asks for F >= W + R + 2 free entries. W is at most 4 (D, X, E and H) and R at most 3
+(``mem_rsp_ready``, the response register and the load-write stage), so the test never asks for more than 9. With
+10 entries an empty buffer never holds issue, and one entry can wait for a port without holding it. In the worst
+case the test passes with 9 entries free, and the nine writes that it allows for are all refused a port before the
+tenth entry drains, so the buffer fills exactly.
+
+Memory latency and the context rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A nodelet accepts one context every five cycles only while its slots turn over at that rate. With 16 slots a visit
+may hold its slot for 16 x 5 = 80 cycles on average. The table counts a visit that runs one local load and then
+migrates on its next access, in edges, with no wait for the picker, the packer or the channel. L is the read
+latency, counted from the edge on which the memory takes the request to the edge on which the nodelet takes the
+response.
+
+.. list-table:: Slot time of a load-driven visit (estimate from a cycle count)
+   :header-rows: 1
+
+   * - Step
+     - Edges
+   * - slot taken, five flits read and written, thread ready
+     - 6
+   * - load picked and passed from P to F, thread in wait
+     - 6
+   * - request from the queue through the output register, taken by the memory
+     - 2
+   * - read latency
+     - L
+   * - response registered, formatted and written, thread ready
+     - 2
+   * - next access picked and passed from P to F, thread in move
+     - 6
+   * - packer selects, stages and writes five flits, slot free
+     - 7
+   * - slot free until it can be taken again
+     - 1
+   * - total
+     - 30 + L
+
+From 30 + L <= 80 the rate holds up to a read latency of about 50 cycles (56 ns). Every ALU instruction in a visit
+adds 6 edges, so with three of them the bound is about 32 cycles (36 ns). With THREADS = 32 the same count would
+allow about 130 cycles. Beyond the bound a nodelet accepts about one context every (30 + L) / 16 cycles. Waits for
+the picker, the packer or the channel only lower these bounds. The workload run keeps every slot ready, so it does
+not exercise this bound.
 
 Cache ports
 ~~~~~~~~~~~
 
-The cache data and tag macros have one port each. H reads both in every issue cycle, at most five accesses in five
-cycles. A context carries the instruction at its PC, so an arrival needs no cache access. A line fill writes four
-data words and one tag, and each data word takes one issue hold, with the tag written beside the last word. A
-line of eight instructions therefore costs four issue cycles, and demand never exceeds one access a cycle on either
-macro.
+The cache data and tag macros have one port each. H reads both for every pass that goes on, at most five accesses
+in five cycles. A context carries the instruction at its PC, so an arrival needs no cache access. A line fill
+writes four data words, each with the tag, and each word waits in the line buffer for a cycle in which H reads
+nothing. Each word costs at most one issue hold, so a line of eight instructions costs at most four issue cycles,
+and demand never exceeds one access a cycle on either macro.
 
 Spill rate
 ~~~~~~~~~~
 
-A spill moves a context in ten requests, so it runs at half the rate of a link. The spill is a relief path for a
+A spill reads each flit from the ingress queue before its two writes, so it moves a context in about 20 cycles,
+a quarter of the rate of a link. A read-back issues its ten reads in ten cycles. The spill is a relief path for a
 nodelet that is full. It is not needed for throughput, and the ingress credit holds arrivals back while it runs.
 
 IR drop split
@@ -1005,16 +1212,18 @@ runs them.
 duplicated except by a network init, that every receiver sees contiguous flits in order with a head, that no queue
 overruns, and that the tile cannot deadlock. Its options add polling threads, a disabled slot, the spill, eviction
 and the network's init. ``model/pipeline.m`` follows the thread table, the pick loop, the register-file ports and
-hazards, the pending-write buffer, the packer and the unpacker cycle by cycle, and checks that every read returns
-the last value written by its own thread. Each counterexample becomes a bench run.
+hazards without a bypass, the pending-write buffer and its hold rule, the packer, the unpacker and the spill
+read-back cycle by cycle, and checks that every read returns the last value written by its own thread. Each
+counterexample becomes a bench run.
 
 
 Verification plan
 -----------------
 
 The self-checking testbench drives the tile's ports with a memory model on each channel and a network model, and
-checks every memory access and every context on ``net_out_`` against the reference model. Each run prints
-``BENCH PASS`` or ``BENCH FAIL``.
+checks every memory access and every context on ``net_out_`` against the reference model. The memory model takes a
+request with a probability set for each run, in every cycle and regardless of ``mem_req_valid``, and returns reads
+in random order after a random latency. Each run prints ``BENCH PASS`` or ``BENCH FAIL``.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1031,8 +1240,11 @@ checks every memory access and every context on ``net_out_`` against the referen
      - hash, code base and thread enables changed while threads run, among them a ``CODE_BASE`` write during a line
        fill
    * - ``+test=overflow``
-     - a full nodelet with the overflow queue full, spill and read-back, a disabled free slot, and polling threads
-       released by eviction
+     - a nodelet of 16 ready threads and one of 16 threads that jump to themselves, each sent one more context;
+       16 polling threads and a flag setter; 8 pollers at a nodelet with half its slots enabled and 15 contexts
+       behind them, 3 of which spill; a full nodelet with its ingress queue, 6 spill places, the overflow queue and
+       the network input buffer full behind it; the k-th waiting context must be admitted within k x (1024 + 200)
+       cycles, and spilled contexts are read back in order with their registers
    * - ``+test=regfile``
      - code that writes a0 and a1 back to back while contexts arrive and leave, so that writes collide and wait in
        the pending-write buffer, checked register by register
@@ -1041,12 +1253,21 @@ checks every memory access and every context on ``net_out_`` against the referen
        network's init alone on each link, and an access and a context at full rate in the first cycle after each
        reset ends
    * - ``+test=workload``
-     - every slot ready and each nodelet sending and accepting one context every five cycles, with register-heavy
-       code and a cold cache; prints ``FIGURE cycles_per_context``, the largest over nodelets and both directions
-       of the mean interval between context heads in the measuring window, and gives the activity for power
+     - 96 threads, 16 in the slots of each nodelet and 8 more on their way to each, a spill area of 70 places, a
+       home store and an ALU instruction on a0 and a1 for each visit, a memory that is always ready with read
+       latencies of 6 to 14 cycles, and a cold cache; prints ``FIGURE cycles_per_context``, the largest over
+       nodelets and both directions of the mean interval between context heads in the measuring window, and gives
+       the activity for power
+   * - ``+test=random`` with ``+seed=1``, ``2`` and ``3``
+     - generated programs under random hash settings, code bases, thread enables and spill areas, with the memory
+       taking a request in 40% to 100% of cycles, read latencies of 1 to 54 cycles, and random network timing
 
-The unit bench in ``tests/hop`` drives the switch path between the nodelets' egress and ingress queues and checks
-that the first flit of an uncontended context arrives within 8 edges, end to end included.
+The workload run measures 5.00 cycles a context. The testbench has been seen to fail on each of four faults planted
+in the RTL.
+
+The unit bench in ``tests/hop`` drives the switch path between the nodelets' egress and ingress queues and measures
+the first flit of an uncontended context: 7 edges end to end, 5 inner to inner and 7 end to end in reverse. It fails
+above the limit of 8 edges, or above the 7 and 5 edges of the hop path table.
 
 .. list-table:: The project's own scripts
    :header-rows: 1
