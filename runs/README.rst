@@ -1,0 +1,81 @@
+Runs
+====
+
+Each row is one run that decided something; its record is the file named in the first column. Slack is at SS with
+ideal clocks and estimated wires until a clock tree exists. Figures come from the flow of commit cc1ac18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - r01, THREADS 32
+     - nodelet
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 8,748
+   * - r01, THREADS 16
+     - nodelet
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 7,442
+   * - r02, ripple carries
+     - nodelet
+     - global placement
+     - -192.9
+     - -13,833
+     -
+     -
+     -
+     -
+   * - r02, Kogge-Stone, ABC 1,111 ps
+     - nodelet
+     - placement
+     - -0.4
+     - -0.4
+     -
+     -
+     -
+     -
+   * - r02, ABC 750 ps
+     - nodelet
+     - placement
+     - 34.1
+     - 0
+     -
+     -
+     -
+     -
+   * - r02, slews 160 ps
+     - nodelet
+     - placement
+     - 55.3
+     - 0
+     - -19.8 (FF, no tree)
+     - 0 (trial route)
+     - not run
+     - 4,213 with taps
+   * - r03
+     - tile
+     - placement
+     - -0.16
+     - -0.16
+     - -20.3 (no tree)
+     - 0 (trial route)
+     - not run
+     - 63,582 with nodelets
