@@ -28,8 +28,8 @@ hop:
 
 # the checks that run on every landing
 signoff-ci:
-	$(SIGNOFF) run signoff/nodelet.toml -j $(THREADS) --only lock,design,bench --out build/signoff/nodelet.ci
-	$(SIGNOFF) run signoff/tile.toml -j $(THREADS) --only lock,design,bench --out build/signoff/tile.ci
+	$(SIGNOFF) run signoff/nodelet.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/nodelet.ci
+	$(SIGNOFF) run signoff/tile.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/tile.ci
 
 # floorplan and scan targets on the globally placed nodelet, for CI
 check-floorplan-gpl: build/nodelet/4_gpl.odb
