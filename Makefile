@@ -9,7 +9,7 @@ RTL_NODELET := $(sort $(wildcard rtl/nodelet/*.sv))
 RTL_TILE := $(sort $(wildcard rtl/tile/*.sv))
 SIM_MODELS := $(sort $(wildcard sim/macros/*.v)) sim/cells/asap7_cells.v
 
-.PHONY: all lint bench model hop ci signoff-ci early check-floorplan-gpl signoff clean
+.PHONY: all lint bench model hop xreset xreset-fails ci signoff-ci early check-floorplan-gpl signoff clean
 
 all: ci
 
@@ -26,6 +26,13 @@ model:
 hop:
 	bash tests/hop/run.sh
 
+# four-state reset simulation of the RTL; xreset-fails shows the check failing without a reset
+xreset:
+	sh tests/xreset/run.sh
+
+xreset-fails:
+	sh tests/xreset/run.sh fails
+
 # the checks that run on every landing
 signoff-ci:
 	$(SIGNOFF) run signoff/nodelet.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/nodelet.ci
@@ -41,7 +48,7 @@ early: build/nodelet/4_gpl.odb build/tile/1_synth.v
 	$(SIGNOFF) run signoff/tile.toml -j $(THREADS) -D nodelet_views=build/nodelet_views --early build/tile/1_synth.v \
 	  --out build/signoff/tile.early
 
-ci: lint hop signoff-ci nodelet-gpl check-floorplan-gpl early
+ci: lint hop xreset signoff-ci nodelet-gpl check-floorplan-gpl early
 
 clean:
 	rm -rf build/*
