@@ -23,6 +23,11 @@ sdc = ["constraints/nodelet/capture.sdc", "constraints/nodelet/budgets.sdc"]
 name = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.v"]
 
+# the overflow queue's memory, in the tile bench that tests the nodelet where it stands
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/macros/fakeram_256x64.v"]
