@@ -75,7 +75,8 @@
   "macros": [
     "fakeregfile_64x64",
     "fakeram_256x64",
-    "fakeram7_64x21"
+    "fakeram7_64x21",
+    "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {
