@@ -267,7 +267,8 @@ module tile_tb;
   localparam int        NET_IN_DEPTH = 13;
   localparam int        INIT_CYCLES = 4;
   localparam bit [39:0] CODE_SPAN = 40'h4_0000;
-  localparam bit [31:0] SPILL_BASE = 32'h0040_0000;
+  // many bits set to exercise every bit of a spill address, and above 4 GB to keep it apart from all data
+  localparam bit [31:0] SPILL_BASE = 32'hb6ed_7eff;
   localparam int        ERROR_PRINT_LIMIT = 25;
 
   // ports
@@ -657,9 +658,10 @@ module tile_tb;
     else if (rst_n && mem_idle[n])
       idle_seen[n] = 1;
 
+    // noise on the response bus while it is not valid
     mem_rsp_valid[n] <= presenting[n];
-    mem_rsp_data[n] <= presenting[n] ? presented[n].data : 64'd0;
-    mem_rsp_tag[n] <= presenting[n] ? presented[n].tag : 8'd0;
+    mem_rsp_data[n] <= presenting[n] ? presented[n].data : {$urandom, $urandom};
+    mem_rsp_tag[n] <= presenting[n] ? presented[n].tag : 8'($urandom);
     mem_req_ready[n] <= ($urandom_range(99) < ready_percent[n]);
     mem_idle[n] <= (pending[n].size() == 0 && !presenting[n]);
   endtask
@@ -765,8 +767,10 @@ module tile_tb;
       net_in_data <= item.flit;
     end else begin
       net_in_valid <= 1'b0;
-      net_in_head <= 1'b0;
-      net_in_data <= '0;
+
+      // noise while the link is idle
+      net_in_head <= 1'($urandom);
+      net_in_data <= {$urandom, $urandom, $urandom, $urandom};
     end
 
     // longest run of cycles in which flits wait and no credit lets one go
@@ -798,6 +802,8 @@ module tile_tb;
   int            out_init_hold;
   int            out_init_age;
   bit            out_cut_request;
+  int            out_cut_at;
+  int            out_cut_cycles;
   int            out_cut_threads;
   context_packet out_packet;
   int            out_flit_count;
@@ -877,9 +883,9 @@ module tile_tb;
       pulse = out_owed > 0 && $urandom_range(99) < out_credit_percent;
       if (pulse)
         out_owed--;
-      if (out_cut_request && out_flit_count >= 2) begin
+      if (out_cut_request && out_flit_count >= out_cut_at) begin
         out_cut_request = 0;
-        out_init_hold = 8;
+        out_init_hold = out_cut_cycles + 1;
       end
     end
     net_out_credit <= pulse;
@@ -1270,7 +1276,7 @@ module tile_tb;
   endtask
 
   // every ending: a marker store, the ending instruction, then a store that must never be seen
-  localparam int ENDINGS = 13;
+  localparam int ENDINGS = 15;
 
   function automatic bit [31:0] ending_word(int kind);
     case (kind)
@@ -1286,7 +1292,9 @@ module tile_tb;
       9: return i_type(7'b1100111, 3'd1, RA, A0, 0);
       10: return i_type(7'b0000011, 3'd3, A0, S0, 0);
       11: return {7'd0, A1, 5'd18, 3'd0, 5'd0, 7'b0100011};
-      default: return 32'hffff_ffff;
+      12: return 32'hffff_ffff;
+      13: return s_type(3'd3, A1, S0, 8);
+      default: return r_type(7'h20, 3'd4, A0, A0, A1);
     endcase
   endfunction
 
@@ -1620,8 +1628,8 @@ module tile_tb;
     compare_memory("config code base");
   endtask
 
-  // overflow: eviction of ready, spinning and polling threads, spill with half the slots enabled, a full overflow
-  // queue behind a nodelet whose spill area is too small
+  // overflow: eviction of ready, spinning and polling threads, spill with some slots disabled, a full overflow
+  // queue behind a nodelet whose spill area is too small, and the order in which the overflow queue drains
   localparam bit [31:0] POLL_PC = 32'h0000_0e00;
   localparam bit [31:0] SETTER_PC = 32'h0000_0e40;
   localparam bit [31:0] EXTRA_PC = 32'h0000_0e80;
@@ -1632,6 +1640,8 @@ module tile_tb;
   localparam int        FULL_SPILL_PLACES = 6;
   localparam int        FULL_EXTRAS = 48;
   localparam int        LOCAL_TOURS = 4;
+  localparam int        DRAIN_EXTRAS = 12;
+  localparam int        DRAIN_RUN_LIMIT = 4;
 
   // nodelet 3 gets the same programs under its release base too, so that a context runs the same code on
   // either side of the code base write
@@ -1731,6 +1741,9 @@ module tile_tb;
       fail($sformatf("overflow: %s was never sent whole on net_in", what));
     else if (seen == 0)
       fail($sformatf("overflow: %s never stored its marker %08h on mem%0d", what, address, n));
+    else if (waiting == 1 && seen - since < EVICTION_WAIT)
+      fail($sformatf("overflow: %s stored its marker on mem%0d %0d cycles after it was sent, before any slot could be free",
+                     what, n, seen - since));
     else if (seen - since > limit)
       fail($sformatf("overflow: %s stored its marker on mem%0d %0d cycles after it was sent, limit %0d",
                      what, n, seen - since, limit));
@@ -1776,6 +1789,24 @@ module tile_tb;
                      spill_reads[n]));
   endtask
 
+  // 15 contexts behind full enabled slots: 12 fill the ingress queue and 3 spill
+  task automatic check_spilled_arrivals(int n, string slots, bit [31:0] markers[$], int ids[$]);
+    check_admission($sformatf("the first of 15 contexts at %s", slots), n, markers[0], ids[0], 1);
+    check_admission($sformatf("the last of 15 contexts at %s", slots), n, markers[$], ids[$], markers.size());
+    if (spill_writes[n] < 10)
+      fail($sformatf("overflow: nodelet %0d with %s spilled %0d words, expected a context", n, slots,
+                     spill_writes[n]));
+    check_read_back(n, $sformatf("with %s", slots));
+
+    // one slot frees at a time, so the contexts run in the order in which they arrived
+    for (int i = 1; i < markers.size(); i++)
+      if (marker_cycle[n][{8'd0, markers[i]}] <= marker_cycle[n][{8'd0, markers[i - 1]}]) begin
+        fail($sformatf("overflow: context %0d of 15 at nodelet %0d stored its marker at cycle %0d, before context %0d at %0d",
+                       i + 1, n, marker_cycle[n][{8'd0, markers[i]}], i, marker_cycle[n][{8'd0, markers[i - 1]}]));
+        break;
+      end
+  endtask
+
   task automatic test_overflow();
     bit [31:0] flag[NODELETS];
     bit [31:0] registers[16];
@@ -1783,6 +1814,11 @@ module tile_tb;
     bit [31:0] setter_value;
     bit [31:0] extra_markers[$];
     int        extra_ids[$];
+    bit [31:0] narrow_markers[$];
+    int        narrow_ids[$];
+    bit [31:0] release_value;
+    bit [31:0] drain_markers[$];
+    int        drain_nodelets[$];
     int        setter_id;
     int        arrival_id;
     bit [31:0] arrival_marker;
@@ -1839,20 +1875,23 @@ module tile_tb;
       install_whoami(n, model.config_of[n].code_base);
     build_polling();
 
-    for (int n = 1; n < NODELETS; n++) begin
+    for (int n = 0; n < NODELETS; n++) begin
       flag[n] = new_block(local_home(n));
       preload_word(n, {8'd0, flag[n]}, 32'd0);
       model.mark_volatile(flag[n]);
     end
 
-    // 16 pollers fill nodelet 1 and 8 fill the enabled half of nodelet 2
+    // 16 pollers fill nodelet 1, 8 fill the enabled half of nodelet 2 and 15 fill nodelet 0 without slot 1
+    configure(TILE_ID, 0, 1'b0, 4'd5, 32'h0000_fffd);
     launch_role(1, POLL_PC, flag[1], SLOTS);
     launch_role(2, POLL_PC, flag[2], ENABLED_SLOTS);
+    launch_role(0, POLL_PC, flag[0], SLOTS - 1);
     run_model(20000);
     wait_stream_sent(2000);
     wait_cycles(300);
     check_no_spill(1, 0, "16 contexts sent to its 16 slots");
     check_no_spill(2, 0, "8 contexts sent to its 8 enabled slots");
+    check_no_spill(0, 0, "15 contexts sent to its 15 enabled slots");
     launch_role(1, SETTER_PC, flag[1], 1);
     setter_marker = role_markers[0];
     setter_id = role_ids[0];
@@ -1866,30 +1905,29 @@ module tile_tb;
     launch_role(2, SETTER_PC, flag[2], 1);
     extra_markers.push_back(role_markers[0]);
     extra_ids.push_back(role_ids[0]);
+    release_value = role_values[0];
     foreach (extra_markers[i])
       watch(2, extra_markers[i]);
+
+    // the same at nodelet 0, where slot 1 is disabled
+    launch_role(0, EXTRA_PC, flag[0], 14);
+    narrow_markers = role_markers;
+    narrow_ids = role_ids;
+    launch_role(0, SETTER_PC, flag[0], 1);
+    narrow_markers.push_back(role_markers[0]);
+    narrow_ids.push_back(role_ids[0]);
+    foreach (narrow_markers[i])
+      watch(0, narrow_markers[i]);
     run_model(200000);
     release_pollers(1, setter_marker, setter_id, flag[1], setter_value);
-    release_pollers(2, extra_markers[0], extra_ids[0], flag[2], role_values[0]);
+    release_pollers(2, extra_markers[0], extra_ids[0], flag[2], release_value);
+    release_pollers(0, narrow_markers[0], narrow_ids[0], flag[0], role_values[0]);
     wait_until_done("overflow eviction and enables", 30000);
     check_admission("the flag setter at 16 polling threads", 1, setter_marker, setter_id, 1);
-    check_admission("the first of 15 contexts at 8 enabled slots", 2, extra_markers[0], extra_ids[0], 1);
-    check_admission("the last of 15 contexts at 8 enabled slots", 2, extra_markers[$], extra_ids[$],
-                    extra_markers.size());
-    if (spill_writes[2] < 10)
-      fail($sformatf("overflow: nodelet 2 with 8 of 16 slots enabled spilled %0d words, expected a context",
-                     spill_writes[2]));
-    check_read_back(2, "with 8 of 16 slots enabled");
-
-    // one slot frees at a time, so the contexts run in the order in which they arrived
-    for (int i = 1; i < extra_markers.size(); i++)
-      if (marker_cycle[2][{8'd0, extra_markers[i]}] <= marker_cycle[2][{8'd0, extra_markers[i - 1]}]) begin
-        fail($sformatf("overflow: context %0d of 15 at nodelet 2 stored its marker at cycle %0d, before context %0d at %0d",
-                       i + 1, marker_cycle[2][{8'd0, extra_markers[i]}], i,
-                       marker_cycle[2][{8'd0, extra_markers[i - 1]}]));
-        break;
-      end
+    check_spilled_arrivals(2, "8 enabled slots", extra_markers, extra_ids);
+    check_spilled_arrivals(0, "15 enabled slots", narrow_markers, narrow_ids);
     compare_memory("overflow eviction and enables");
+    configure(TILE_ID, 0, 1'b0, 4'd5, 32'h0000_ffff);
 
     // nodelet 3 full, its spill area of 6 places, its ingress queue and the overflow queue full behind it
     spills_before = spill_writes[3];
@@ -1937,6 +1975,66 @@ module tile_tb;
     $display("overflow: spill words written %0d %0d %0d %0d", spill_writes[0], spill_writes[1],
              spill_writes[2], spill_writes[3]);
     compare_memory("overflow queue full");
+
+    // nodelets 0 and 1 take no context until their ingress queues are full and 12 more for each wait in the
+    // overflow queue. Once both are enabled again, the queue's reader serves them in turn.
+    configure(TILE_ID, 0, 1'b0, 4'd4, 32'd0);
+    configure(TILE_ID, 1, 1'b0, 4'd4, 32'd0);
+    configure(TILE_ID, 0, 1'b0, 4'd5, 32'd0);
+    configure(TILE_ID, 1, 1'b0, 4'd5, 32'd0);
+    wait_stream_sent(1000);
+    wait_cycles(40);
+    drain_markers.delete();
+    drain_nodelets.delete();
+    for (int k = 0; k < 2 * (12 + DRAIN_EXTRAS); k++) begin
+      launch_role(k % 2, EXTRA_PC, 32'd0, 1);
+      watch(k % 2, role_markers[0]);
+      if (k >= 24) begin
+        drain_markers.push_back(role_markers[0]);
+        drain_nodelets.push_back(k % 2);
+      end
+    end
+    run_model(20000);
+    wait_stream_sent(2000);
+    wait_cycles(50);
+    configure(TILE_ID, 0, 1'b1, 4'd5, 32'h0000_ffff);
+    wait_until_done("overflow queue drain", 20000);
+    check_drain_turns(drain_markers, drain_nodelets);
+    compare_memory("overflow queue drain");
+  endtask
+
+  // the reader serves the destinations round robin, so neither nodelet takes a long run of drained contexts
+  // while the other still has some waiting
+  task automatic check_drain_turns(bit [31:0] markers[$], int nodelets[$]);
+    int order[$];
+    int left[2];
+    int run;
+    int longest;
+    string turns;
+    left = '{0, 0};
+    foreach (markers[i]) begin
+      order.push_back(i);
+      left[nodelets[i]]++;
+    end
+    order.sort() with (marker_cycle[nodelets[item]][{8'd0, markers[item]}]);
+    run = 0;
+    longest = 0;
+    turns = "";
+    foreach (order[i]) begin
+      int n;
+      n = nodelets[order[i]];
+      turns = {turns, $sformatf("%0d", n)};
+      if (marker_cycle[n][{8'd0, markers[order[i]]}] == 0)
+        fail($sformatf("overflow: a drained context never stored its marker on mem%0d", n));
+      run = (i > 0 && nodelets[order[i - 1]] == n) ? run + 1 : 1;
+      left[n]--;
+      if (left[1 - n] > 0 && run > longest)
+        longest = run;
+    end
+    $display("overflow: drained contexts ran on nodelets %s, at most %0d in a row on one", turns, longest);
+    if (longest > DRAIN_RUN_LIMIT)
+      fail($sformatf("overflow: the overflow queue sent %0d contexts in a row to one nodelet while the other waited",
+                     longest));
   endtask
 
   // regfile: back-to-back writes of a0, a1 and ra while contexts arrive and leave
@@ -1961,17 +2059,21 @@ module tile_tb;
     install_everywhere(code);
     build_shuttle();
 
+    // hammers on nodelets 0 and 2, with shuttles arriving at each
     set_memory(90, 1, 6);
-    for (int k = 0; k < 12; k++) begin
+    for (int k = 0; k < 24; k++) begin
       bit [31:0] registers[16];
+      int        n;
+      n = (k < 12) ? 0 : 2;
       random_registers(registers);
-      registers[S0[3:0]] = new_block(local_home(0));
+      registers[S0[3:0]] = new_block(local_home(n));
       registers[GP[3:0]] = new_block(far_home());
       registers[TP[3:0]] = 16;
-      fill_block(0, registers[S0[3:0]]);
-      launch(new_thread_id(), 0, HAMMER_PC, registers, k[0]);
+      fill_block(n, registers[S0[3:0]]);
+      launch(new_thread_id(), n, HAMMER_PC, registers, k[0]);
     end
     launch_shuttles(14, 0, 1, 8);
+    launch_shuttles(14, 2, 3, 8);
     run_model(100000);
     wait_until_done("regfile", 30000);
     compare_memory("regfile");
@@ -2100,6 +2202,28 @@ module tile_tb;
     if (out_cut_threads != cuts_before + 1)
       fail($sformatf("reset: the net_out init cut %0d contexts, expected one", out_cut_threads - cuts_before));
     compare_memory("reset net_out init");
+
+    // an init pulse of one or two cycles after flit 1, 2, 3 or 4 of a context, whose rest must never follow
+    for (int position = 1; position < CONTEXT_FLITS; position++)
+      for (int length = 1; length <= 2; length++) begin
+        string phase;
+        phase = $sformatf("reset net_out init of %0d cycles after flit %0d", length, position);
+        cuts_before = out_cut_threads;
+        out_credit_percent = 15;
+        out_cut_at = position;
+        out_cut_cycles = length;
+        launch_quick_exits(4);
+        run_model(100000);
+        out_cut_request = 1;
+        start = cycle;
+        while (out_cut_request && cycle - start < 4000)
+          @(posedge clk);
+        out_credit_percent = 100;
+        wait_until_done(phase, 20000);
+        if (out_cut_threads != cuts_before + 1)
+          fail($sformatf("%s: %0d contexts cut, expected one", phase, out_cut_threads - cuts_before));
+      end
+    compare_memory("reset net_out init pulses");
   endtask
 
   // workload: each thread circles the four nodelets with three issues a visit: the store that moved it there,
@@ -2112,6 +2236,7 @@ module tile_tb;
   localparam bit [31:0] WORKLOAD_PC = 32'h0000_0100;
   localparam int        WORKLOAD_THREADS = 96;
   localparam int        WORKLOAD_ROUNDS = 16;
+  localparam int        RATE_SLACK = 10;
 
   task automatic test_workload();
     program_builder code;
@@ -2170,6 +2295,11 @@ module tile_tb;
       end
       if (interval[n] > figure)
         figure = interval[n];
+
+      // the ends of the window may each be a few cycles late
+      if (arrival_count[n] >= 2 && arrival_last[n] - arrival_first[n] > 5 * (arrival_count[n] - 1) + RATE_SLACK)
+        fail($sformatf("workload: mem%0d took %0d arrivals in %0d cycles, more than 5 cycles a context", n,
+                       arrival_count[n], arrival_last[n] - arrival_first[n]));
     end
     $display("workload: window %0d to %0d cycles", window_start, cycle);
     for (int n = 0; n < NODELETS; n++)
@@ -2408,6 +2538,8 @@ module tile_tb;
     out_occupancy = 0;
     out_init_age = 0;
     out_cut_request = 0;
+    out_cut_at = 2;
+    out_cut_cycles = 7;
     out_cut_threads = 0;
     out_flit_count = 0;
     exits_received = 0;

@@ -51,6 +51,9 @@ module context_switch (
   logic                        network_discard;
   logic                        network_dropping;
   logic                        network_silent;
+  logic                        head_held;
+  logic                        head_resend;
+  logic                        head_resent;
 
   // input side
   logic [INPUTS-1:0]           arrival_valid;
@@ -110,7 +113,9 @@ module context_switch (
   // outputs
   logic [INPUTS-1:0]           output_valid;
   logic [INPUTS-1:0]           output_head;
-  logic [INPUTS-1:0][127:0]    output_data;
+  logic [3:0][127:0]           output_data;
+  logic [127:0]                network_data;
+  logic                        network_data_clock;
 
   // link init, held for 4 cycles after reset
   // the network's init and credit wires are registered on entry, so that they reach the arbiters from a flop
@@ -191,7 +196,7 @@ module context_switch (
     assign locked[index] = (flits_left[index] != '0);
   end
 
-  assign accept = {1'b1, network_dropping || (network_credits != '0), 4'b1111};
+  assign accept = {1'b1, !head_held && !head_resent && (network_dropping || (network_credits != '0)), 4'b1111};
 
   always_comb begin
     available[3:0] = ~locked[3:0];
@@ -360,7 +365,24 @@ module context_switch (
     if (reset) begin
       network_discard <= 1'b0;
     end else begin
-      network_discard <= network_dropping && locked[NETWORK] && !(move[NETWORK] && (flits_left[NETWORK] == 3'd1));
+      network_discard <= network_dropping && locked[NETWORK] && !head_held &&
+                         !(move[NETWORK] && (flits_left[NETWORK] == 3'd1));
+    end
+  end
+
+  // A head flit that the raw init stops in its grant cycle has sent nothing, so its context is kept. The flit
+  // waits in the network data register with the output locked and goes out once the link is up. Its credit is
+  // taken on the next edge, and the rest of the context follows after that, to keep the init pin off the
+  // credit adder and the grant paths.
+  assign head_resend = head_held && !send_init && !net_out_rx_init && (network_credits != '0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_held <= 1'b0;
+      head_resent <= 1'b0;
+    end else begin
+      head_held <= (new_grant[NETWORK] && net_out_rx_init) || (head_held && !head_resend);
+      head_resent <= head_resend;
     end
   end
 
@@ -373,17 +395,29 @@ module context_switch (
       output_valid <= '0;
       output_head <= '0;
     end else begin
-      for (int index = 0; index < INPUTS; index++) begin
-        output_valid[index] <= load[index] && !((index == NETWORK) && network_silent);
-        output_head[index] <= load[index] && head_next[index] && !((index == NETWORK) && network_silent);
-      end
+      output_valid[3:0] <= load[3:0];
+      output_head[3:0] <= load[3:0] & head_next[3:0];
+      output_valid[NETWORK] <= (load[NETWORK] && !network_silent) || head_resend;
+      output_head[NETWORK] <= (load[NETWORK] && head_next[NETWORK] && !network_silent) || head_resend;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < INPUTS; index++) begin
+    for (int index = 0; index < 4; index++) begin
       output_data[index] <= flit_next[index];
     end
+  end
+
+  // held head flit
+  clock_gate u_network_data_gate (
+    .clk       (clk),
+    .enable    (!head_held),
+    .scan_en   (scan_en),
+    .gated_clk (network_data_clock)
+  );
+
+  always_ff @(posedge network_data_clock) begin
+    network_data <= flit_next[NETWORK];
   end
 
   assign ingress_valid = output_valid[3:0];
@@ -391,7 +425,7 @@ module context_switch (
   assign ingress_data = output_data[3:0];
   assign net_out_valid = output_valid[NETWORK];
   assign net_out_head = output_head[NETWORK];
-  assign net_out_data = output_data[NETWORK];
+  assign net_out_data = network_data;
 
   // credits toward the ingress queues, taken for a whole context at its grant
   always_ff @(posedge clk) begin
@@ -413,7 +447,8 @@ module context_switch (
     end else if (send_init) begin
       network_credits <= '0;
     end else begin
-      network_credits <= network_credits + 6'(net_out_credit_seen) - 6'(load[NETWORK] && !network_discard);
+      network_credits <= network_credits + 6'(net_out_credit_seen) - 6'(head_resent)
+                         - 6'(load[NETWORK] && !network_discard);
     end
   end
 
