@@ -614,7 +614,10 @@ falls, or two cycles after ``net_in_init`` falls, whichever is later.
 and the rest of the buffer is discarded, so a cut context never reaches a nodelet. The credits owed to the sender
 are set to 13 less the flits kept. When ``net_out_rx_init`` rises during a context on ``net_out_``, the rest of that
 context is drained from its input buffer and dropped, and the context is lost with its thread. Contexts that wait
-for ``net_out_`` stay in their input buffers until both inits have ended and credits return.
+for ``net_out_`` stay in their input buffers until both inits have ended and credits return. A context granted to
+``net_out_`` in the cycle in which ``net_out_rx_init`` rises has sent nothing, so it is not cut: its flit 0 is held
+in the output register (a clock-gated data register) and sent with its head once both inits are low and a credit
+is there, followed by the other four flits one idle cycle later. This keeps the raw init pin out of the grant logic.
 
 Overflow queue
 ~~~~~~~~~~~~~~
