@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run that decided something; its record is the file named in the first column. Slack is at SS with
-ideal clocks and estimated wires until a clock tree exists. Figures come from the flow of commit cc1ac18.
+ideal clocks and estimated wires until a clock tree exists. Figures come from the flow of commit cc1ac18, except the last row (commit 84be6e7).
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +79,12 @@ ideal clocks and estimated wires until a clock tree exists. Figures come from th
      - 0 (trial route)
      - not run
      - 63,582 with nodelets
+   * - r03, switch holds a granted context at init
+     - tile
+     - placement
+     - 1.72
+     - 0
+     - -20.2 (no tree)
+     - not run
+     - not run
+     - 63,367 with nodelets

@@ -53,3 +53,7 @@ Not met or not run: the top holds 20,492 placed cells (664 of them tie cells fro
 relay inputs of the end nodelets), above the plan's 10,000 and the limit file's figure of 20,000 for the top; the
 network and switch input buffers alone hold 5,289 flops at the depths that the credit loops fix. No clock tree,
 routing, IR or DRC has run. The strip is 6.63:1 against about 7:1, because the center was sized for 30% utilization.
+
+After the switch change that holds a context granted to ``net_out_`` in the cycle of the receiver's init (commit
+84be6e7), the same flow gave 18,575 synthesised and 19,954 placed cells (664 ties), a worst setup slack of +1.72 ps
+and TNS 0 after placement; the hold figure before the tree is -20.2 ps.

@@ -15,17 +15,17 @@ protocol models, the design-review table and the integration notes.
 ## Status
 
 **Not signed off.** Both levels are synthesised and placed; clock trees, routing, GDS and the whole sign-off run are
-not built yet, and every check that needs them stands in `signoff/pending`. Figures below come from commit cc1ac18
-(flow and RTL) unless a row says otherwise.
+not built yet, and every check that needs them stands in `signoff/pending`. Nodelet figures come from commit cc1ac18 and
+tile figures from commit 84be6e7 (the last RTL change), unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, after placement | 1.111 ns, WNS no worse than -0.056 ns | nodelet +0.055 ns, tile -0.00016 ns (ideal clocks) | runs/r02, runs/r03 |
-| Hold at FF | met after the tree | -19.8 ps nodelet, -20.3 ps tile before any tree | runs/r02, runs/r03 |
+| Core clock at SS, after placement | 1.111 ns, WNS no worse than -0.056 ns | nodelet +0.055 ns, tile +0.0017 ns (ideal clocks) | runs/r02, runs/r03 |
+| Hold at FF | met after the tree | -19.8 ps nodelet, -20.2 ps tile before any tree | runs/r02, runs/r03 |
 | Contexts per nodelet | one sent and one accepted every 5 cycles | 5.00 cycles (`bench_cycles_per_context`) | `signoff --only bench`, workload run |
 | Hop latency, end to end | at most 8 edges | 7 (inner 5) | `make hop` |
 | Nodelet cells | about 24,000 (limit file 48,000) | 29,910 synthesised at THREADS 16 | runs/r01, runs/r02 |
-| Top cells | about 10,000 (limit file 20,000) | 18,810 synthesised, 20,492 placed | runs/r03 |
+| Top cells | about 10,000 (limit file 20,000) | 18,575 synthesised, 19,954 placed (664 ties) | runs/r03 |
 | Nodelet outline | 1.5:1 at 53% | 148.6 x 99.9 um, 54.4% placed | runs/r02, `make check-floorplan` |
 | Strip | about 7:1, channels at most 10 um | 723.3 x 109.1 um (6.63:1), 8.0 um channels | runs/r03 |
 | SLVT share | at most 32% | 8.4% of the placed nodelet | runs/r02 |
@@ -33,7 +33,7 @@ not built yet, and every check that needs them stands in `signoff/pending`. Figu
 | Static IR, functional | 3% at 1.25 x peak (0.8% nodelet, 1.6% tile) | not run | |
 | Static IR, shift | same limit at 50% toggle | not run | |
 | Scan | 8 chains a nodelet, 4 in the top, within 2% | not inserted yet | |
-| Mutants | 26 of 30 and 14 of 20 in control | tile 25 of 30 (below the bar), control 16 of 20 | `signoff --only mutants` |
+| Mutants | 26 of 30 and 14 of 20 in control | tile 29 of 30 and 18 of 20, nodelet 28 of 30 and 19 of 20 | `signoff --only mutants` (CI) |
 
 ### Closed
 - Specification, interface and review table; Murphi models of the messages and the pipeline (`make model`).
