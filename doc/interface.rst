@@ -239,7 +239,8 @@ while it is in reset and for the first 4 cycles after reset ends. While either i
 counts no credit and sends nothing, and its receiver drops every flit and returns no credit; a partly sent or
 partly received packet is discarded on both sides. When both inits of a link are low, the receiver returns one
 credit for each free place, at most one a cycle. The tile's network input buffer holds 13 flits, so a network
-sender starts with no credit and receives 13; the first ``net_in_credit`` comes one cycle after the tile's init falls
+sender starts with no credit and receives 13, less the flits of a context that was already leaving the buffer when
+``net_in_init`` rose; the first ``net_in_credit`` comes one cycle after the tile's init falls
 or two cycles after ``net_in_init`` falls, whichever is later. The tile counts at most 63 credits toward the network
 receiver, so that buffer may hold at most 63 flits. The shift clocks are held low outside shift.
 

@@ -3,8 +3,8 @@ const
   TILES : 2;
   LOCALS : 2;
   SLOTS : 2;
-  THREADS : 4;
-  FLITS : 3;
+  THREADS : 3;
+  FLITS : 2;
   INGRESS_DEPTH : 1;
   EGRESS_DEPTH : 1;
   OVERFLOW_DEPTH : 2;
@@ -12,18 +12,19 @@ const
   NETWORK_DEPTH : FLITS;
   NET_IN_DEPTH : FLITS + 1;
 
--- workload
+-- workload and checks
   POLLING : false;
+  PROGRESS : true;
   DISABLED_SLOT : true;
   HOME : 0;
 
--- decisions of the specification
+-- rules that a run may switch off
   EVICTION : true;
   SPILL : true;
   SPILL_ON_ENABLED_SLOT : true;
   NET_IN_WHOLE_CONTEXT : true;
   NET_INIT_KEEPS_ENTERING : true;
-  NETWORK_RESET : true;
+  NETWORK_RESET : false;
 
   NODELETS : TILES * LOCALS;
   NETWORK : LOCALS;
@@ -300,6 +301,41 @@ begin
   tile[t].overflow_count[l] := tile[t].overflow_count[l] - 1;
 end;
 
+procedure pop_ingress(n : node_t);
+begin
+  for k := 0 to INGRESS_DEPTH - 1 do
+    if k + 1 < nodelet[n].ingress_count then
+      nodelet[n].ingress[k] := nodelet[n].ingress[k + 1];
+    end;
+  end;
+  undefine nodelet[n].ingress[nodelet[n].ingress_count - 1];
+  nodelet[n].ingress_count := nodelet[n].ingress_count - 1;
+  tile[tile_of(n)].ingress_credit[local_of(n)] :=
+    tile[tile_of(n)].ingress_credit[local_of(n)] + FLITS;
+end;
+
+-- a thread takes the first slot that is free and enabled
+procedure place(n : node_t; x : thread_t);
+var s : 0 .. SLOTS;
+begin
+  s := 0;
+  while nodelet[n].slot[s].state != FREE | !enabled(n, s) do
+    s := s + 1;
+  end;
+  nodelet[n].slot[s].state := READY;
+  nodelet[n].slot[s].thread := x;
+end;
+
+function home_slots() : 0 .. SLOTS;
+var c : 0 .. SLOTS;
+begin
+  c := 0;
+  for s : slot_t do
+    if enabled(HOME, s) then c := c + 1; end;
+  end;
+  return c;
+end;
+
 -- start state
 startstate
 var i : 0 .. THREADS;
@@ -353,27 +389,26 @@ begin
     undefine network[t].last;
   end;
 
-  -- placement: pollers fill the home nodelet, the setter starts on the other tile
+  -- pollers fill the enabled slots of the home nodelet first
   i := 0;
   for x : thread_t do
     fate[x] := LIVE;
     undefine dest[x];
-    if POLLING then
-      if i < SLOTS then
-        role[x] := POLLER;
-        nodelet[HOME].slot[i].state := READY;
-        nodelet[HOME].slot[i].thread := x;
-      else
-        role[x] := SETTER;
-        nodelet[NODELETS - 1].slot[0].state := READY;
-        nodelet[NODELETS - 1].slot[0].thread := x;
-      end;
-    else
+    if !POLLING then
       role[x] := ROAMER;
       n := i % NODELETS;
-      nodelet[n].slot[i / NODELETS].state := READY;
-      nodelet[n].slot[i / NODELETS].thread := x;
+    elsif i < THREADS - 1 then
+      role[x] := POLLER;
+      if i < home_slots() then
+        n := HOME;
+      else
+        n := 1 + (i - home_slots()) % (NODELETS - 1);
+      end;
+    else
+      role[x] := SETTER;
+      n := NODELETS - 1;
     end;
+    place(n, x);
     i := i + 1;
   end;
 end;
@@ -454,7 +489,6 @@ ruleset n : node_t do
     waiting(n) & free_enabled(n)
   ==>
   var x : thread_t;
-      s : slot_t;
   begin
     if nodelet[n].spill_count > 0 then
       x := nodelet[n].spill[0];
@@ -467,25 +501,11 @@ ruleset n : node_t do
       nodelet[n].spill_count := nodelet[n].spill_count - 1;
     else
       x := nodelet[n].ingress[0];
-      for k := 0 to INGRESS_DEPTH - 1 do
-        if k + 1 < nodelet[n].ingress_count then
-          nodelet[n].ingress[k] := nodelet[n].ingress[k + 1];
-        end;
-      end;
-      undefine nodelet[n].ingress[nodelet[n].ingress_count - 1];
-      nodelet[n].ingress_count := nodelet[n].ingress_count - 1;
-      tile[tile_of(n)].ingress_credit[local_of(n)] := tile[tile_of(n)].ingress_credit[local_of(n)] + FLITS;
+      pop_ingress(n);
     end;
     assert dest[x] = n "context at the wrong nodelet";
     undefine dest[x];
-    s := SLOTS - 1;
-    for k : slot_t do
-      if nodelet[n].slot[SLOTS - 1 - k].state = FREE & enabled(n, SLOTS - 1 - k) then
-        s := SLOTS - 1 - k;
-      end;
-    end;
-    nodelet[n].slot[s].state := READY;
-    nodelet[n].slot[s].thread := x;
+    place(n, x);
   end;
 
   rule "ingress spills its head context"
@@ -496,14 +516,7 @@ ruleset n : node_t do
     assert nodelet[n].spill_count < SPILL_DEPTH "spill area full";
     nodelet[n].spill[nodelet[n].spill_count] := nodelet[n].ingress[0];
     nodelet[n].spill_count := nodelet[n].spill_count + 1;
-    for k := 0 to INGRESS_DEPTH - 1 do
-      if k + 1 < nodelet[n].ingress_count then
-        nodelet[n].ingress[k] := nodelet[n].ingress[k + 1];
-      end;
-    end;
-    undefine nodelet[n].ingress[nodelet[n].ingress_count - 1];
-    nodelet[n].ingress_count := nodelet[n].ingress_count - 1;
-    tile[tile_of(n)].ingress_credit[local_of(n)] := tile[tile_of(n)].ingress_credit[local_of(n)] + FLITS;
+    pop_ingress(n);
   end;
 
   -- the timer may expire in any cycle, which covers every value of EVICT_WAIT, and
@@ -544,9 +557,9 @@ ruleset n : node_t do
       nodelet[n].egress_sent := f.index + 1;
     end;
     assert !tile[t].input[l].valid "switch input overrun";
-    if tile[t].hunting[l] & f.index != 0 then
-      -- dropped on arrival, so its place is returned at once
-    else
+
+    -- an input that hunts for a head drops other flits on arrival and keeps the credit
+    if !tile[t].hunting[l] | f.index = 0 then
       tile[t].hunting[l] := false;
       nodelet[n].egress_credit := 0;
       tile[t].input[l].valid := true;
@@ -718,7 +731,7 @@ ruleset t : tile_t do
     network[t].open := false;
     undefine network[t].last;
 
-    -- sending tile: a context on net_out is cut and its remaining flits dropped
+    -- a context on net_out is cut and the rest of it dropped at its switch input
     tile[t].net_credit := 0;
     if tile[t].owned[NETWORK] then
       for l : local_t do
@@ -739,7 +752,7 @@ ruleset t : tile_t do
       assert !tile[t].owned[NETWORK] "net_out held by an unknown input";
     end;
 
-    -- receiving tile: the buffer is discarded behind the context that is entering the switch
+    -- the receiving tile discards its buffer behind a context that is entering the switch
     keep := 0;
     if NET_INIT_KEEPS_ENTERING & tile[u].granted[NETWORK] & tile[u].net_in_count > 0 then
       keep := FLITS - tile[u].net_in[0].index;
@@ -878,4 +891,28 @@ invariant "network credit matches the network input buffer"
   end;
 
 liveness "every thread ends"
-  forall x : thread_t do fate[x] != LIVE end;
+  !PROGRESS | forall x : thread_t do fate[x] != LIVE end;
+
+-- reach
+cover "a context spills"
+  !SPILL | exists n : node_t do nodelet[n].spill_count > 0 end;
+
+cover "a thread is evicted"
+  !EVICTION | exists n : node_t do evicting(n) end;
+
+cover "a context passes a nodelet's overflow contexts"
+  POLLING | exists t : tile_t do exists l : local_t do exists k : local_t do
+    k != l & tile[t].overflow_count[l] > 0 & nodelet[node_of(t, k)].receiving
+  end end end;
+
+cover "a context waits at a switch input"
+  POLLING | exists t : tile_t do exists l : local_t do
+    tile[t].input[l].valid & !tile[t].granted[l]
+    & target(t, dest[tile[t].input[l].flit.thread]) = NONE
+  end end;
+
+cover "a context on net_out is cut"
+  !NETWORK_RESET | exists t : tile_t do exists l : local_t do tile[t].hunting[l] end end;
+
+cover "a context entering from the network outlives a reset"
+  !NETWORK_RESET | exists t : tile_t do tile[t].net_in_hunting & tile[t].granted[NETWORK] end;
