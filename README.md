@@ -34,9 +34,11 @@ tile figures from commit 84be6e7 (the last RTL change), unless a row says otherw
 | Static IR, shift | same limit at 50% toggle | not run | |
 | Scan | 8 chains a nodelet, 4 in the top, within 2% | not inserted yet | |
 | Mutants | 26 of 30 and 14 of 20 in control | tile 29 of 30 and 18 of 20, nodelet 28 of 30 and 19 of 20 | `signoff --only mutants` (CI) |
+| CI | about 20 minutes | `.ci/run` passed on a clean clone in 26 minutes at 8 threads | commit 938b80b |
 
 ### Closed
-- Specification, interface and review table; Murphi models of the messages and the pipeline (`make model`).
+- Specification, interface and review table; Murphi models of the messages and of the plan's pipeline (`make model`);
+  the pipeline model is not yet rerun for the RTL's six stages.
 - RTL of both levels at full size; the testbench's ten runs pass on it (`signoff --only bench` at both levels).
 - Nodelet and tile through placement within 5% of the period; floorplan check on the placed nodelet.
 
