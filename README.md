@@ -34,7 +34,7 @@ tile figures from commit 84be6e7 (the last RTL change), unless a row says otherw
 | Static IR, shift | same limit at 50% toggle | not run | |
 | Scan | 8 chains a nodelet, 4 in the top, within 2% | not inserted yet | |
 | Mutants | 26 of 30 and 14 of 20 in control | tile 29 of 30 and 18 of 20, nodelet 28 of 30 and 19 of 20 | `signoff --only mutants` (CI) |
-| CI | about 20 minutes | `.ci/run` passed on a clean clone in 26 minutes at 8 threads | commit 938b80b |
+| CI | about 20 minutes | `.ci/run` passed on a clean clone in 26 minutes at 8 threads | commit 5274d3d |
 
 ### Closed
 - Specification, interface and review table; Murphi models of the messages and of the plan's pipeline (`make model`);
