@@ -463,6 +463,12 @@ packer reads through the ports that the pipeline leaves free. When a word that i
 still not been read, the picker holds issue, and the bubble reaches D a cycle later and leaves both ports of every
 macro to the packer. A context therefore leaves in five cycles while the egress queue has room.
 
+One case takes six. A context selected while the packer has no context staged is promoted in its first cycle,
+and the words of flit 1 are due in that same cycle, one cycle before any hold can take effect. If the
+instruction in D then reads both copies of the macro that holds them, flit 1 is written a cycle late and the
+context leaves in six cycles. Because the next context is staged while the previous one leaves, this case does
+not occur while contexts leave back to back, so the sustained rate of one context every five cycles holds.
+
 **Egress.** A flit is read from the egress queue whenever the queue is not empty and a credit for the switch's input
 buffer is left, and goes out through the egress register. The credit counter starts at that buffer's depth, 8 for
 ``u_nodelet0`` and ``u_nodelet3`` (behind a relay) and 6 for the others, which the nodelet derives from
