@@ -41,7 +41,7 @@ build/$(1)/1_synth.v: build/$(1)/1_synth.stamp
 	$$(call run_stage,$(1),1_synth,LEVEL=$(1) OUT_DIR=build/$(1) RTL_FILES="$(2)" $(YOSYS) -q -c flow/lib/synth.tcl)
 
 build/$(1)/2_floorplan.stamp: FORCE | build/$(1)/1_synth.v
-	$$(call stamp,build/$(1)/1_synth.v flow/lib/floorplan.tcl flow/lib/pins.tcl flow/$(1)/floorplan.tcl \
+	$$(call stamp,build/$(1)/1_synth.v flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pins.tcl flow/$(1)/floorplan.tcl \
 	  $(FLOW_COMMON) flow/$(1)/setup.tcl)
 
 build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.stamp
@@ -54,7 +54,7 @@ build/$(1)/3_pdn.odb: build/$(1)/3_pdn.stamp
 	$$(call openroad_stage,$(1),3_pdn,build/$(1)/2_floorplan.odb,pdn)
 
 build/$(1)/4_gpl.stamp: FORCE | build/$(1)/3_pdn.odb
-	$$(call stamp,build/$(1)/3_pdn.odb flow/lib/global_place.tcl flow/lib/checks.tcl $(FLOW_COMMON) \
+	$$(call stamp,build/$(1)/3_pdn.odb flow/lib/global_place.tcl flow/lib/scan.tcl flow/lib/checks.tcl $(FLOW_COMMON) \
 	  flow/$(1)/setup.tcl $(wildcard constraints/$(1)/*.sdc))
 
 build/$(1)/4_gpl.odb: build/$(1)/4_gpl.stamp
@@ -92,3 +92,65 @@ check-floorplan: build/nodelet/5_place.odb
 check-floorplan-fails: build/nodelet/5_place.odb
 	DATABASE=$< FLIPPED=build/nodelet/flipped.odb $(OPENROAD) -exit -no_init -no_splash -threads 1 tests/cases/flip_macro.tcl
 	! DATABASE=build/nodelet/flipped.odb LEVEL=nodelet $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/check_floorplan
+
+# Back-end stages of a level: $(1) level, $(2) further inputs of every stage, $(3) threads.
+# Each stage saves its database, and a stage is redone when its inputs' content changes.
+define backend_rules
+build/$(1)/6_cts.stamp: FORCE | build/$(1)/5_place.odb
+	$$(call stamp,build/$(1)/5_place.odb flow/lib/clock.tcl flow/lib/checks.tcl flow/$(1)/clock.tcl $(FLOW_COMMON) \
+	  $(2) $(wildcard constraints/$(1)/*.sdc))
+
+build/$(1)/6_cts.odb: build/$(1)/6_cts.stamp
+	$$(call run_stage,$(1),6_cts,LEVEL=$(1) OUT_DIR=build/$(1) THREADS=$(3) IN=build/$(1)/5_place.odb \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(3) flow/lib/clock.tcl)
+
+build/$(1)/7_grt.stamp: FORCE | build/$(1)/6_cts.odb
+	$$(call stamp,build/$(1)/6_cts.odb flow/lib/global_route.tcl flow/lib/checks.tcl flow/$(1)/clock.tcl \
+	  $(FLOW_COMMON) $(2) $(wildcard constraints/$(1)/*.sdc))
+
+build/$(1)/7_grt.odb: build/$(1)/7_grt.stamp
+	$$(call run_stage,$(1),7_grt,LEVEL=$(1) OUT_DIR=build/$(1) THREADS=$(3) IN=build/$(1)/6_cts.odb \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(3) flow/lib/global_route.tcl)
+
+build/$(1)/7_route.stamp: FORCE | build/$(1)/7_grt.odb
+	$$(call stamp,build/$(1)/7_grt.odb flow/lib/detail_route.tcl $(FLOW_COMMON) $(2))
+
+build/$(1)/7_route.odb: build/$(1)/7_route.stamp
+	$$(call run_stage,$(1),7_route,LEVEL=$(1) OUT_DIR=build/$(1) THREADS=$(3) IN=build/$(1)/7_grt.odb \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(3) flow/lib/detail_route.tcl)
+
+build/$(1)/8_eco.stamp: FORCE | build/$(1)/7_route.odb
+	$$(call stamp,build/$(1)/7_route.odb flow/lib/eco.tcl flow/$(1)/eco.tcl $(FLOW_COMMON) $(2) \
+	  $(wildcard constraints/$(1)/*.sdc))
+
+build/$(1)/8_eco.odb: build/$(1)/8_eco.stamp
+	$$(call run_stage,$(1),8_eco,LEVEL=$(1) OUT_DIR=build/$(1) THREADS=$(3) IN=build/$(1)/7_route.odb \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(3) flow/lib/eco.tcl)
+
+build/$(1)/8_finish.stamp: FORCE | build/$(1)/8_eco.odb
+	$$(call stamp,build/$(1)/8_eco.odb flow/lib/finish.tcl $(FLOW_COMMON) $(2))
+
+build/$(1)/8_finish.odb: build/$(1)/8_finish.stamp
+	$$(call run_stage,$(1),8_finish,LEVEL=$(1) OUT_DIR=build/$(1) THREADS=$(3) IN=build/$(1)/8_eco.odb \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(3) flow/lib/finish.tcl)
+
+build/$(1)/8_finish.gds: build/$(1)/8_finish.odb flow/lib/gds.py
+	$$(call run_stage,$(1),8_gds,TOP=$(1) DEF=build/$(1)/8_finish.def OUT=$$@ \
+	  LEFS="$$(GDS_LEFS_$(1))" GDS_FILES="$$(GDS_FILES_$(1))" ALLOW_EMPTY='^fake' \
+	  $(PYTHON_EXE) flow/lib/gds.py)
+endef
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+CELL_GDS := $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_LEFS_nodelet := $(CELL_LEFS) $(foreach macro,fakeregfile_64x64 fakeram_256x64 fakeram7_64x21,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_FILES_nodelet := $(CELL_GDS)
+
+$(eval $(call backend_rules,nodelet,flow/nodelet/setup.tcl,$(THREADS)))
+
+.PHONY: nodelet-cts nodelet-grt nodelet-route nodelet-finish nodelet-gds
+nodelet-cts: build/nodelet/6_cts.odb
+nodelet-grt: build/nodelet/7_grt.odb
+nodelet-route: build/nodelet/7_route.odb
+nodelet-finish: build/nodelet/8_finish.odb
+nodelet-gds: build/nodelet/8_finish.gds

@@ -93,7 +93,22 @@ output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# clocks and test controls carry no delay, only a driver
+# test controls: the tile's 111 ps outside and the south band's wire
 [[timing.port]]
-name = ["clk", "scan_clk", "test_mode", "scan_en"]
+name = ["test_mode", "scan_en"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["test_mode", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# clocks carry no delay, only a driver
+[[timing.port]]
+name = ["clk", "scan_clk"]
 driver = "BUFx4_ASAP7_75t_R"

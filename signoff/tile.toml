@@ -1,9 +1,9 @@
 include = "signoff/tile.limits.toml"
 design = "designs/tile.json"
 
-# the nodelet's views; CI and the early runs point this at build/nodelet_views until the nodelet is routed
+# the routed nodelet's views; CI's early run points this at views of the placed nodelet
 [vars]
-nodelet_views = "build/nodelet"
+nodelet_views = "build/nodelet_views"
 
 [files]
 synth = "build/tile/1_synth.v"

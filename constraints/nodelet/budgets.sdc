@@ -25,6 +25,7 @@ set link_outputs [get_ports {egress_valid egress_head egress_data[*] ingress_cre
   relay_outer_egress_credit relay_inner_egress_valid relay_inner_egress_head relay_inner_egress_data[*] \
   relay_inner_ingress_credit relay_outer_ingress_valid relay_outer_ingress_head relay_outer_ingress_data[*]}]
 set control_inputs [get_ports {rst_n nodelet_id[*] cfg_valid cfg_addr[*] cfg_data[*]}]
+set test_inputs [get_ports {test_mode scan_en}]
 
 # Budgets inside the nodelet, between pin and port register: 431 ps on the memory channel (a cycle less
 # the tile's 450 ps outside, 200 ps of top wiring and the uncertainty), 400 ps on links and control
@@ -49,6 +50,12 @@ set_input_delay {*}$data_reference -max $link_delay [concat $link_inputs $contro
 set_input_delay {*}$data_reference -min 0 [concat $link_inputs $control_inputs]
 set_output_delay {*}$data_reference -max $link_delay $link_outputs
 set_output_delay {*}$data_reference -min 0 $link_outputs
+
+# The test controls change only while every clock is stopped. They are given the tile's tenth of the core
+# period outside the tile and 139 ps of wire along the tile's south band, and the rest of the period is
+# left to the scan-enable tree.
+set_input_delay {*}$data_reference -max 250 $test_inputs
+set_input_delay {*}$data_reference -min 0 $test_inputs
 
 set_input_delay {*}$scan_reference -max $scan_delay [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_reference -min 0 [get_ports {scan_in[*]}]

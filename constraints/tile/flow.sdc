@@ -12,10 +12,6 @@ set_clock_uncertainty -hold 10 [get_clocks {scan_clk_even scan_clk_odd}]
 # run together in shift and stay timed against each other.
 set_clock_groups -logically_exclusive -group [get_clocks clk] -group [get_clocks {scan_clk_even scan_clk_odd}]
 
-# The nodelets' chains are stitched after their placement; until then their scan outputs are tied low
-# and their views carry no arc to them.
-set_case_analysis 0 [get_pins u_nodelet*/scan_out[*]]
-
 set network_clock clk
 set memory_clocks {clk clk clk clk}
 set scan_clocks {scan_clk_even scan_clk_odd scan_clk_even scan_clk_odd scan_clk_even}

@@ -46,5 +46,9 @@ source flow/$::env(LEVEL)/floorplan.tcl
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# scan flops in place of the plain ones, before anything is placed
+source flow/lib/scan.tcl
+scan_swap
+
 report_design_area
 save_stage 2_floorplan

@@ -38,9 +38,11 @@ dict for {corner corner_data} $corners {
   }
 }
 
-# a constraint that names nothing stops the flow
+# A constraint that names nothing stops the flow. Repair then keeps to the kit's usual cells: the
+# fractional drives are barred as in the platform, and flops, latches and clock gates are never added.
 proc read_constraints {} {
   global sdc_files
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*}
   foreach file $sdc_files {
     tee -variable text "read_sdc $file"
     foreach line [split $text \n] {

@@ -13,10 +13,23 @@ if {$view eq "lef"} {
   exit
 }
 
+# netlist and parasitics of the routed level; the kit has one set of extraction rules for all corners
+if {$view eq "netlist"} {
+  write_verilog -remove_cells {FILLER* TAPCELL*} $out/$top.v.tmp
+  file rename -force $out/$top.v.tmp $out/$top.v
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/$top.spef.tmp
+  file rename -force $out/$top.spef.tmp $out/$top.spef
+  exit
+}
+
 # Each Liberty view is written with its corner alone loaded, because with several corners the fast
 # view takes the slow clock-to-output and hides hold misses at the level above. The typical view
 # serves power analysis, which the flow's corners leave out.
-lassign [dict get [dict merge $corners {typical {TT 0.7}}] $view] kit_corner
+set modes {func shift capture}
+set corner_of_view [expr {$view in $modes ? "slow" : $view}]
+lassign [dict get [dict merge $corners {typical {TT 0.7}}] $corner_of_view] kit_corner
 source $platform_dir/liberty_suppressions.tcl
 suppress_message STA 1111
 foreach lib [cell_libs $kit_corner $synth_flavours] {
@@ -27,8 +40,21 @@ foreach macro $kit_macros {
 }
 if {[info exists block_macros]} {
   dict for {macro views} $block_macros {
-    read_liberty [dict get $views lib $view]
+    read_liberty [dict get $views lib $corner_of_view]
   }
+}
+
+# constraints of each mode for the level above, with the port budgets resolved against this layout
+if {$view in $modes} {
+  set ::clock_tree_built 1
+  read_spef $out/$top.spef
+  foreach file [list constraints/$::env(LEVEL)/$view.sdc constraints/$::env(LEVEL)/budgets.sdc] {
+    read_sdc $file
+  }
+  read_spef $out/$top.spef
+  write_sdc -no_timestamp $out/${top}_$view.sdc.tmp
+  file rename -force $out/${top}_$view.sdc.tmp $out/${top}_$view.sdc
+  exit
 }
 
 # The level's constraints are read without set_driving_cell, because write_timing_model counts
@@ -43,13 +69,21 @@ foreach file $sdc_files {
   puts $channel $text
 }
 close $channel
-read_sdc $view_sdc
-
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+# The routed level's parasitics are read before the constraints, so that the port budgets count from
+# the real clock arrivals, and again after them, since set_load is timed wrongly until they are.
 set clocks $::env(CLOCKS)
 if {$clocks eq "propagated"} {
+  set ::clock_tree_built 1
+  read_spef $out/$top.spef
+}
+read_sdc $view_sdc
+
+if {$clocks eq "propagated"} {
+  read_spef $out/$top.spef
   set_propagated_clock [all_clocks]
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
 }
 write_timing_model -library_name ${top}_$view -cell_name $top $out/${top}_$view.lib.tmp
 

@@ -15,6 +15,13 @@ set core_margin 1.08
 set macro_halo 2.0
 set tap_distance 25
 
+# scan: chains of equal length, walked in bands of eight rows
+set scan_chains 8
+set scan_first_chain 0
+set scan_clock scan_clk
+set scan_exclude {}
+set scan_band 2.16
+
 # power grid, shared with the pin placement so that no pin lands on a strap
 set straps {
   M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}

@@ -7,3 +7,18 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 # drive them. The nodelets' clock pins are balanced against the top's registers with the insertion
 # delay that their views give, which holds the skew at each partition boundary.
 set clock_balance_macros 0
+
+# hold repair keeps a margin for routing
+set hold_margin 5
+
+# partition balancing, after the tree is built
+set balance_buffer BUFx2_ASAP7_75t_R
+set balance_tolerance 10.0
+set balance_pins {
+  clk {mux u_clock_mux/u_mux/B1 pins {u_nodelet0/clk u_nodelet1/clk u_nodelet2/clk u_nodelet3/clk}}
+  scan_clk_even {mux u_clock_mux/u_mux/A1 pins {u_nodelet0/scan_clk u_nodelet2/scan_clk}}
+  scan_clk_odd {mux "" pins {u_nodelet1/scan_clk u_nodelet3/scan_clk}}
+}
+
+# each memory clock pin has a buffer of its own on the register tree
+set memory_clock_buffer BUFx12_ASAP7_75t_R

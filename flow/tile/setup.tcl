@@ -7,8 +7,11 @@ set synth_flavours {RVT LVT SLVT}
 set logic_delay_target 750
 set kit_macros {fakeregfile_128x64}
 
-# The nodelet's views are estimates from its placed database until it is routed.
+# the nodelet's views; CI's early checks give a folder of estimated ones
 set nodelet_views build/nodelet_views
+if {[info exists ::env(NODELET_VIEWS_DIR)]} {
+  set nodelet_views $::env(NODELET_VIEWS_DIR)
+}
 set block_macros [dict create nodelet [dict create \
   lef $nodelet_views/nodelet.lef \
   lib [dict create slow $nodelet_views/nodelet_slow.lib fast $nodelet_views/nodelet_fast.lib \
@@ -36,6 +39,14 @@ regexp {SIZE\s+(\S+)\s+BY\s+(\S+)} [read $lef] -> nodelet_width nodelet_height
 close $lef
 set rows [expr {$band_rows + ceil(($macro_halo + $nodelet_height + 0.064) / $row_height - 1e-6)}]
 set core_size [list [expr {4 * $nodelet_width + 4 * $channel + $center_width + 0.1}] [expr {$rows * $row_height}]]
+
+# scan: the top's four chains follow the nodelets' 32, and shift on the even clock; the reset
+# synchronizer stays out, so that no chain holds its first stage
+set scan_chains 4
+set scan_first_chain 32
+set scan_clock scan_clk_even
+set scan_exclude {u_reset_synchronizer.*}
+set scan_band 2.16
 
 # power grid
 set straps {

@@ -1,0 +1,46 @@
+source flow/lib/load.tcl
+source flow/lib/checks.tcl
+read_db $::env(IN)
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+source flow/$::env(LEVEL)/clock.tcl
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+
+# Lower layers keep more room for pin access, since most ASAP7 pins are on M1 and M2.
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.3
+set_global_routing_layer_adjustment M2 0.5
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion.rpt -verbose
+
+# repair on the routed estimate
+estimate_parasitics -global_routing
+repair_design -slew_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_timing.rpt
+
+check_placement -verbose
+global_connect
+check_supplies
+estimate_parasitics -global_routing
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $out/reports/grt_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $out/reports/grt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/grt_electrical.rpt
+write_guides $out/7_grt.guide
+save_stage 7_grt
