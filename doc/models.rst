@@ -102,22 +102,19 @@ setter, which starts on the other tile, moves to nodelet 0 and sets the flag.
 Pipeline model
 --------------
 
-The pipeline model follows the five-stage pipeline of the plan, with its X-stage bypass and its hold rule
-(issue nothing while F <= W + 1). The RTL differs in three ways that the model does not yet follow: it has six
-stages (P, D, X, E, H and F), no bypass, and the stricter rule F >= W + R + 2 with 10 entries, which also counts the
-responses already taken. The model's findings that the bypass is never used and that the pick guard is required
-carry over to the RTL, because its extra stage only lengthens the time between a write and the next read of the
-same thread; the model has not been rerun for six stages, and this stays an open item.
-
-The pipeline model is one nodelet, advanced one clock cycle per step. It holds the thread table
-with the states free, ready, exec, wait, move and recv of "RISC-based moving threads multicore
-architecture", section "Thread management", the pick of one ready thread per cycle, the stages
-P, D, X, H and F with at most one instruction of a thread in flight, the register file as macros
-with one read port per copy and one write port per macro, the pending-write buffer with its hold
-rule, the X-stage bypass, the unpacker's fixed write schedule and the packer, which stages the
-next context while the current one leaves. In each cycle the environment may deliver an arriving
-context, return one load response and request an eviction, and the picker may issue any ready
-thread's next instruction or nothing. Slots are a scalarset, as threads are in the message model.
+The pipeline model is one nodelet of the RTL, advanced one clock cycle per step. It holds the
+thread table with the states free, ready, exec, wait, move and recv of "RISC-based moving threads
+multicore architecture", section "Thread management", and the pick of one ready thread per cycle
+into the stages P, D, X, E, H and F, with at most one pass of a thread in flight. The register
+file is a set of macros with one read port per copy and one write port per macro. Around it the
+model holds the pending-write buffer with its drain and its hold rule, the response path of the
+memory channel (``mem_rsp_ready``, the response register and the load-write stage), the
+unpacker's fixed write schedule and the spill read-back, and the packer with its current and
+staged contexts and the state of each staging word. An eviction is a pass through the pipeline
+that ends in move. In each cycle the environment may deliver an arriving context or start a
+read-back, return one load response or read-back word while ``mem_rsp_ready`` is high, and, in
+``pipeline-egress-stalls``, fill the egress queue. The picker may issue any eligible thread's next pass or nothing. Slots are
+a scalarset, as threads are in the message model.
 
 .. list-table:: Sizes of the pipeline model
    :header-rows: 1
@@ -127,65 +124,82 @@ thread's next instruction or nothing. Slots are a scalarset, as threads are in t
      - Model
    * - thread slots
      - 16
-     - 5 (4 in ``pipeline-packer-progress``)
+     - 3 or 4
    * - registers
-     - 16 per thread, two to a word, words in 4 macros per copy
-     - 2 per thread, one word in each of 2 macros
+     - 16 per thread, two words in each of 4 macros per copy
+     - one per macro and thread, in 2 macros
    * - register data
      - 32 bits
      - whether the word holds the register's latest value
    * - pending-write buffer
      - 10 entries
-     - 2 entries (``registers`` runs) or 5 entries (``packer`` runs)
+     - 2, 3 or 4 entries
    * - context
-     - 5 flits
-     - 3 flits, the row and one flit for each word
+     - 5 flits, two register words in each of flits 1 to 4
+     - 5 flits, one word in each of flits 1 to 4 (word w from macro w mod 2)
    * - unpacker
-     - 8 words within 5 cycles
-     - 2 words within 3 cycles, one macro a cycle or both in the first cycle (``UNPACK_BURST``)
+     - flits 1 to 4 written 3 to 6 cycles after the slot is taken
+     - the same, on alternate macros
+   * - spill read-back
+     - 10 words in any order
+     - 10 words in any order, 2 for each macro (``pipeline-readback`` only)
    * - instructions
      - RV32E
-     - ALU (reads a register on both copies and writes it), load, remote access, ECALL
+     - ALU, load, remote access, eviction pass and ECALL, each reading one macro on both copies
+       except the eviction pass
 
-The model makes exact the timing that the specification leaves open. A write gets its port in a
-cycle and lands on the clock edge at the end of that cycle. A read is issued in D and samples
-the word on the edge at the end of D, so it returns the old word when a write lands on that
-edge, and the bypass then supplies the new one. The F stage writes the row, so a thread that
-issues in cycle t can issue again in cycle t + 5. A load response is taken no earlier than the
-cycle after its load has left F. The packer can send a word from the cycle after it was read,
-and sends the flits of a context in consecutive cycles.
+The model follows the timing of the RTL. A write gets its port in a cycle and lands on the clock
+edge at the end of that cycle. A read is issued in D and samples the word on the edge at the end
+of D, so it returns the old word when a write lands on that edge. A write-back is made in H, the
+row is written at the end of F, and a thread picked in cycle t can be picked again in t + 6. A
+load response taken in cycle t is in the response register in t + 1 and written from the
+load-write stage in t + 2, when its thread goes to ready. The drain is chosen a cycle ahead, so
+an entry written in cycle t drains in t + 2 at the earliest. A staging word read in cycle t is
+full at the end of t + 1, so its flit can be written in t + 2.
+
+A context that is selected while no context is staged is promoted in the next cycle if in that
+cycle the packer holds no other context or writes the last flit of the previous one. Flit 1 of
+such a context is due in the cycle in which it is promoted, before a hold can empty D, so it may be
+written one cycle late. The model checks that the packer writes a flit in every cycle in which
+it holds a context and the egress queue has room, except for that one late flit 1
+(``SIX_CYCLE_CASE``).
 
 .. list-table:: Checks of the pipeline model
    :header-rows: 1
 
    * - Property
      - Form
-   * - every operand read in D holds the register's latest value after the bypass
+   * - every operand read in D holds the register's latest value
      - assertion
-   * - every word in a flit that the packer sends holds the register's latest value
+   * - every word in a flit that the packer writes holds the register's latest value
      - assertion
-   * - the packer has every word when its flit is due
+   * - the packer writes the flits of a context in five consecutive cycles while the egress
+       queue has room, except that flit 1 of a context promoted in the cycle after its selection
+       may come one cycle late
      - assertion
-   * - the pending-write buffer never overflows
-     - assertion
-   * - no thread with a pending write is in D or X, in the packer, or in a free or arriving slot
+   * - the pending-write buffer never overflows, no thread has two entries, and the drain never
+       meets an unpacker write
+     - assertions
+   * - no thread with a pending write is in D to H, in the packer, or in a free or arriving slot
      - invariants (``PENDING_INVARIANTS``)
-   * - at most one instruction of a thread in flight
+   * - at most one pass of a thread in flight
      - invariant
-   * - from every state the nodelet can drain: empty pipeline and buffer, idle packer and
-       unpacker, every thread free or ready
+   * - from every state the nodelet can drain: empty pipeline, buffer and response path, idle
+       packer and unpacker, every thread free or ready
      - liveness, in the runs that keep ``PROGRESS``
    * - a write waits in the buffer, the buffer is full, a load response waits for the buffer,
-       the packer holds the picker, contexts leave back to back
+       the packer holds the picker, contexts leave back to back, flit 1 is written a cycle late,
+       a read-back word is written
      - covers
 
 Runs
 ----
 
-All figures below were made by ``make -C model`` (the ``make model`` target) on 4 verifier
-threads, each verifier compiled with ``cc -O2 -mcx16``. The verifiers compile four at a time
-before the runs. The whole target took 9 min 20 s, of which the message runs took 233 s and the
-pipeline runs 248 s. Compiling takes the rest. A run that times out after 300 s fails.
+All figures below were made by ``make -C model`` (the ``make model`` target) on 2 verifier
+threads, each verifier generated with ``--pack-state off`` and compiled with ``cc -O2 -mcx16``.
+The verifiers compile two at a time before the runs. The whole target took 12 min 33 s, of which
+the message runs took 334 s and the pipeline runs 217 s. Compiling takes the rest. A run that
+times out after 300 s fails.
 
 .. list-table:: Results of ``make -C model``
    :header-rows: 1
@@ -198,12 +212,12 @@ pipeline runs 248 s. Compiling takes the rest. A run that times out after 300 s 
    * - ``message-roam``
      - 3 threads, 2 flits, no network reset
      - 431,410
-     - 28
+     - 34
      - pass, liveness included
    * - ``message-reset``
      - 3 threads, 2 flits, network resets
      - 3,758,202
-     - 107
+     - 199
      - pass, safety and deadlock only
    * - ``message-reset-progress``
      - 2 threads, 2 flits, network resets
@@ -213,47 +227,63 @@ pipeline runs 248 s. Compiling takes the rest. A run that times out after 300 s 
    * - ``message-flits5``
      - 2 threads, 5 flits, network resets
      - 359,442
-     - 26
+     - 32
      - pass, liveness included
    * - ``message-polling``
      - 4 pollers and a setter, 2 flits
      - 155,918
-     - 21
+     - 25
      - pass, liveness included
    * - ``pipeline-registers``
-     - 5 slots, buffer of 2
-     - 74,233
-     - 42
-     - pass, liveness included
-   * - ``pipeline-registers-burst``
-     - 5 slots, buffer of 2, unpacker writes both macros at once
-     - 74,298
-     - 8
-     - pass, safety only
-   * - ``pipeline-packer``
-     - 5 slots, buffer of 5
-     - 132,278
-     - 17
-     - pass, safety only
-   * - ``pipeline-packer-progress``
-     - 4 slots, buffer of 5
-     - 30,010
+     - 4 slots, buffer of 2
+     - 49,570
      - 13
      - pass, liveness included
-   * - ``pipeline-no-bypass``
-     - 5 slots, buffer of 5, no X-stage bypass
-     - 132,278
-     - 19
-     - pass
+   * - ``pipeline-registers-buffer3``
+     - 4 slots, buffer of 3
+     - 111,423
+     - 11
+     - pass, safety only
+   * - ``pipeline-packer``
+     - 4 slots, buffer of 4
+     - 274,022
+     - 24
+     - pass, safety only
+   * - ``pipeline-packer-progress``
+     - 3 slots, buffer of 4
+     - 27,130
+     - 4
+     - pass, liveness included
+   * - ``pipeline-readback``
+     - 3 slots, buffer of 2, spill read-back
+     - 157,371
+     - 73
+     - pass, liveness included
+   * - ``pipeline-egress-stalls``
+     - 3 slots, buffer of 4, egress queue full in any cycle
+     - 44,744
+     - 4
+     - pass, safety only
+   * - ``pipeline-no-pack-guard``
+     - 4 slots, buffer of 4, no pack guard
+     - 274,022
+     - 24
+     - pass, safety only
+   * - ``pipeline-remote-writes``
+     - 3 slots, buffer of 4, planted fault ``REMOTE_WRITES``
+     - 27,448
+     - 1
+     - pass, safety only
 
 The counterexample runs are listed with their tests below. They are searched on one verifier
 thread, so that each run gives the same trace. ``build/model/NAME.trace`` keeps the error and
 the rules that led to it, and ``build/model/NAME.log`` the whole trace.
 
 The liveness check of Rumur runs after the state space has been explored and takes most of the
-time of a run. It is therefore left out of the two largest runs, and those are checked for
-safety and deadlock only: ``message-reset`` would take more than five minutes with it, and
-``pipeline-packer`` is covered for liveness by ``pipeline-packer-progress`` with one slot less.
+time of a run. It is therefore left out of the largest runs, and those are checked for safety
+and deadlock only. ``message-reset`` would take more than five minutes with it. The pipeline
+runs with four slots and three or four entries are covered for liveness by
+``pipeline-registers`` with two entries and ``pipeline-packer-progress`` with three slots.
 
 Flits per context
 -----------------
@@ -263,8 +293,8 @@ through its head bit, its place in the context and whether it is the last, and t
 head and a last flit. The switch waits for a whole context in the same way for any length. The
 runs with five flits give the same results: ``message-flits5`` passes every check with two
 threads and network resets, and ``make -C model flits`` finds every message counterexample again
-with five flits and the same error. That target took 2 min 19 s. Its
-searches run on four verifier threads, so their state counts vary from run to run.
+with five flits and the same error. That target took 2 min 55 s. Its searches run on two
+verifier threads, so their state counts vary from run to run.
 
 .. list-table:: Results of ``make -C model flits``
    :header-rows: 1
@@ -278,20 +308,20 @@ searches run on four verifier threads, so their state counts vary from run to ru
      - 19
      - liveness violated
    * - ``message-flits5-spill-any-slot``
-     - 622,559
-     - 24
+     - 537,626
+     - 34
      - deadlock
    * - ``message-flits5-no-spill``
-     - 926,032
-     - 38
+     - 381,664
+     - 21
      - deadlock
    * - ``message-flits5-init-drops-entering``
-     - 73,967
-     - 2
+     - 828,511
+     - 41
      - head flit inside a context
    * - ``message-flits5-net-in-cut-through``
-     - 40,796
-     - 1
+     - 79,547
+     - 3
      - head flit inside a context
 
 Decisions
@@ -332,44 +362,56 @@ Message level:
 
 Pipeline:
 
-#. Write ports are given per macro in this order: the unpacker, the oldest pending write to that
-   macro, the H-stage write, the load response. A write that finds its port taken goes to the
-   pending-write buffer.
-#. A thread leaves wait in the cycle in which its load response is taken, also when the write
-   goes to the buffer. The pick rule below then keeps it from issuing until the write lands.
-#. With F free buffer entries and W register writes still to come from the instructions in D, X
-   and H, the picker issues nothing while F ≤ W + 1. A load response is taken only while F > W,
-   or F > W + 1 when the instruction picked in the same cycle writes a register.
-#. The pending-write buffer has at least five entries. With fewer, the hold rule stops issue even
-   with the buffer empty whenever three writing instructions are in flight, and with two entries
-   only one writing instruction is ever in flight.
-#. A thread with a pending write is not picked. The X-stage bypass does not make up for this rule
-   (see ``pipeline-no-pick-guard``).
-#. The packer takes a moving thread only when it has no pending write, and eviction skips a
-   thread with a pending write. Either rule alone keeps packed contexts current, and the model
-   finds a stale context only with both removed. Both are kept.
+#. Write ports are given per macro in this order: the unpacker (arriving contexts and read-back
+   words), the drain of the pending-write buffer, the H-stage write-back, the load write. A
+   write-back or load write that finds its port taken goes to the lowest free entry, the
+   write-back first.
+#. The drain is chosen a cycle ahead, lowest entry first, among the entries whose macro the
+   unpacker does not write in the next cycle. It therefore never meets an unpacker write, and
+   one entry drains per cycle.
+#. A thread leaves wait in the cycle of its load write, also when the write goes to the buffer.
+   The pick rule below then keeps it from issuing until the write lands.
+#. With F free entries, W passes in D, X, E and H that can still write a register (every pass
+   in D counts) and R responses that can still need an entry (``mem_rsp_ready``, the response
+   register and the load-write stage), the picker issues, and ``mem_rsp_ready`` is asserted in
+   the next cycle, only while F >= W + R + 2. The buffer then never overflows at any of the
+   sizes checked (``pipeline-no-hold-rule`` shows the overflow without the rule). The size of
+   the buffer only sets how often the rule holds issue. With 2 entries it holds issue whenever
+   one entry is in use.
+#. A thread with a pending write is not picked (``pipeline-no-pick-guard``). With this rule no
+   read by the pipeline meets a write to the same word on its read edge, so the register file
+   needs no bypass.
+#. The packer skips a thread with a pending write. The model finds no state in which this rule
+   acts. A thread reaches move only by a pass that writes no register, and that pass was picked
+   with no pending write, so ``pipeline-no-pack-guard`` passes with the same state count as
+   ``pipeline-packer``. The rule is kept, because it would catch a pass before move that writes
+   a register (``pipeline-remote-writes``).
 #. A slot is freed only when no write is pending for it. This follows from the two rules above
    and is kept as a testbench assertion.
-#. Under this timing the X-stage bypass never supplies an operand while a thread with a pending
-   write is not picked (``pipeline-no-bypass`` passes). The RTL may leave it out, or keep it
-   with a testbench cover that shows it never fires.
-#. A staged word can be read up to the cycle before its flit is written to the egress queue. When
-   a word is still missing two cycles before its flit is written, and the instruction in D reads
-   its macro on both copies, the picker issues nothing in that cycle. Holding one cycle before the
-   flit is too late, because a hold empties D only in the following cycle.
-#. An arriving thread is in recv from the unpacker's first write to the row write in the last
-   cycle of the schedule. A slot that still waits for the pending write of the thread that left
-   it is not given to an arrival.
-#. The hold rule holds in the model for an unpacker that writes one macro a cycle and for one that
-   writes all of them in its first cycle, so the specification can leave the schedule to the RTL.
+#. The picker holds issue while a staging word that is due within three flit writes has not been
+   read. A hold empties D only in the next cycle, and with the hold at two flit writes a word is
+   missed (``pipeline-short-pack-hold``).
+#. Flit 1 of a context that is promoted in the cycle after its selection may be written one cycle
+   late, so the context leaves in six cycles. This happens when the packer is idle, and also when
+   the context is selected while the previous context writes flit 3 or flit 4. After flit 3 the
+   new head flit follows the previous context's last flit at once. The model finds no other gap
+   while the egress queue has room, also with the queue filling at random
+   (``pipeline-egress-stalls``), and it finds the six-cycle case when the exception is removed
+   from the check (``pipeline-no-six-cycle-case``).
+#. An arriving thread is in recv from the cycle in which its slot is taken to the edge on which
+   flit 4's words land, six edges later. A read-back holds its slot in recv until its tenth word
+   is written.
 
 Counterexamples and tests
 -------------------------
 
-Each run below removes a decision and must find the error shown. It fails if it does not, so
-the runs also show that the checks can fail. ``pipeline-no-pack-guard`` removes two rules, since
-either of them alone is enough. The first five are message runs and the last four
-pipeline runs.
+Each run below removes a decision, or plants a fault, and must find the error shown. It fails if
+it does not, so the runs also show that the checks can fail. The first five are message runs and
+the last five pipeline runs. The model finds no error with the pack guard removed, because the
+pack guard never acts while the pick guard holds, and ``pipeline-no-pack-guard`` passes (see
+Decisions). ``pipeline-remote-writes-no-pack-guard`` therefore plants a fault that only the pack
+guard catches, to show that the check of packed words can fail. ``pipeline-no-six-cycle-case``
+removes no rule of the design but the specified exception from the check.
 
 .. list-table:: Counterexample runs of ``make -C model``
    :header-rows: 1
@@ -384,56 +426,62 @@ pipeline runs.
      - eviction
      - liveness violated
      - 14,454
-     - 3
+     - 2
      - 23
    * - ``message-spill-any-slot``
      - spill ignores a free slot that is disabled
      - deadlock
      - 73,318
-     - 8
+     - 7
      - 38
    * - ``message-no-spill``
      - ingress spill
      - deadlock
      - 73,318
-     - 8
+     - 7
      - 38
    * - ``message-init-drops-entering``
      - entering context kept at network init
      - head flit inside a context
      - 215,618
-     - 18
+     - 15
      - 17
    * - ``message-net-in-cut-through``
      - whole context before the switch
      - head flit inside a context
      - 132,656
-     - 10
+     - 9
      - 14
    * - ``pipeline-no-hold-rule``
      - hold rule
      - buffer overflow
-     - 114,935
-     - 38
+     - 148,524
      - 16
+     - 22
    * - ``pipeline-no-pick-guard``
      - no pick with a pending write
      - stale register read
-     - 95,740
-     - 31
+     - 3,466
+     - 0
      - 15
-   * - ``pipeline-no-pack-guard``
-     - no pack or eviction with a pending write
+   * - ``pipeline-remote-writes-no-pack-guard``
+     - pack guard, with a planted fault (``REMOTE_WRITES``)
      - stale register packed
-     - 137,272
-     - 76
-     - 18
+     - 8,010
+     - 0
+     - 17
    * - ``pipeline-short-pack-hold``
-     - packer hold two cycles ahead
+     - packer hold at two flit writes instead of three
      - word missing when due
-     - 14,290
-     - 4
-     - 12
+     - 270,602
+     - 46
+     - 26
+   * - ``pipeline-no-six-cycle-case``
+     - late flit 1 allowed by the check
+     - word missing when due
+     - 7,799
+     - 1
+     - 17
 
 Polling without eviction
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -443,8 +491,8 @@ for nodelet 0. One poller reaches its ingress queue, one the overflow queue, one
 the setter waits behind them in an egress queue on the other tile. From that state no thread can
 end, since the resident poller never leaves and nothing else is admitted.
 
-Test. Set-up: 32 threads fill the enabled slots of ``u_nodelet0``, each running a loop that loads
-a flag homed at ``u_nodelet0`` and branches back while it is zero. A 33rd thread starts on
+Test. Set-up: 16 threads fill the enabled slots of ``u_nodelet0``, each running a loop that loads
+a flag homed at ``u_nodelet0`` and branches back while it is zero. A 17th thread starts on
 another tile and stores 1 to the flag. Steps: start all threads and run until every thread has
 ended or for 20,000 cycles. Expected: less than 2 × ``EVICT_WAIT`` cycles after the setter's
 context is complete in the ingress queue or the spill area, ``u_nodelet0`` sends one polling
@@ -503,66 +551,88 @@ whole context arrives and runs.
 Clustered register-file write collisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Trace. Contexts arrive back to back. Two threads issue loads into the same register
-while two others issue back-to-back writes to a register in the same macro. In the cycle in
-which a new arrival's unpacker write takes that macro, one write is already waiting in the
-buffer, the H-stage write collides, and a load response for the same macro arrives: three writes
-wait for two entries.
+Trace. Three threads run while a context arrives. Two loads, to macros 0 and 1, are issued back
+to back, and an ALU instruction on macro 1 four cycles later. The first load write comes in the
+cycle in which the unpacker writes macro 0 and goes to the buffer. In the next cycle the
+unpacker writes macro 1, and the write-back and the second load write both find that port
+taken. The entry of the cycle before cannot drain yet, because a drain is chosen a cycle ahead,
+so three writes wait for two entries.
 
-Test. Set-up: ``u_nodelet0`` holds 28 threads. Half of them run ``addi a0, a0, 1`` in a loop,
+Test. Set-up: ``u_nodelet0`` holds 12 threads. Half of them run ``addi a0, a0, 1`` in a loop,
 the other half ``lw a1, 0(s0)`` in a loop with a local address (``a0`` and ``a1`` share a
 macro). The network model sends ``u_nodelet0`` a context every five cycles whose instruction is
 ECALL, so that the unpacker writes a context every five cycles and the slots never fill. The
 memory model returns load responses in the cycles in which the unpacker writes the macro of
 ``a0`` and ``a1``. Steps: run for 5,000 cycles. Expected: a testbench assertion on the
 occupancy of the pending-write buffer never fires, the picker leaves issue cycles empty and
-``mem0_rsp_ready`` is low while the buffer has no entry to spare, and every register read and
+``mem0_rsp_ready`` is low while the rule F >= W + R + 2 fails, and every register read and
 every packed context matches the reference model.
 
-Pick with a pending load write
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Pick with a pending write
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Trace. An unpacker write displaces an H-stage write into the buffer. In the next cycle that
-entry drains and takes the port, so a second H-stage write and a thread's load response to the
-same macro go to the buffer too, and the thread becomes ready. Without the pick rule it issues in
-the following cycle, and its read in D comes while the next arrival's unpacker write holds the
-port, so the buffered write has not landed and the read returns the old value. The bypass does
-not help, since nothing lands on that edge.
+Trace. A thread's write-back meets the unpacker's write of the same macro and goes to the
+buffer. The entry cannot be chosen in the next cycle, since the unpacker writes that macro again
+in the cycle after, so it is chosen one cycle later. Meanwhile the thread has reached ready.
+Without the pick rule it is picked at once, and its read in D samples the word on the edge on
+which the drain lands, so it returns the old value.
 
-Test. Set-up: a thread on ``u_nodelet0`` runs ``lw a0, 0(s0)`` followed by ``addi a0, a0, 1``,
-and contexts arrive every five cycles. Steps: return the load response in a cycle in which the
-unpacker writes the macro of ``a0``, and repeat for each of the five cycles of the unpacker's
-schedule. Expected: the thread issues ``addi`` only after the loaded value is in the register
-file, and ``a0`` matches the reference model when the thread later moves.
+Test. Set-up: a thread on ``u_nodelet0`` runs ``addi a0, a0, 1`` twice in a row, and contexts
+arrive every five cycles. Steps: start the thread at each of five offsets against the arrivals,
+so that the first write-back meets the unpacker's write of the macro of ``a0`` in each cycle of
+its schedule. Expected: the second ``addi`` issues only after the buffered write has landed, and
+``a0`` matches the reference model when the thread later moves.
 
-Eviction of a thread with a pending write
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Pass before move that writes a register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Trace. As in the previous trace the thread has a buffered load write, but it is evicted instead
-of picked. The packer stages it while the next arrival's unpacker write holds the port, and reads
-the register on the edge on which the buffered write lands. The packer has no bypass, so it gets
-the old word and the context leaves with it.
+Trace. With the planted fault, a load homed at another nodelet writes its register from H. The
+write meets the unpacker and waits in the buffer while the thread goes to move. Without the pack
+guard the packer selects the thread in the next cycle, and the drain lands on the edge on which
+the packer reads the word, so the packer gets the old word and flit 1 carries it. The same run
+with the pack guard passes (``pipeline-remote-writes``). The design as built has no such pass,
+and removing the pack guard alone finds nothing (``pipeline-no-pack-guard``).
 
-Test. Set-up: as in the previous test, with all 32 slots of ``u_nodelet0`` enabled and full, and
-a context waiting in its ingress queue so that eviction is due. Steps: return the thread's load
-response in an unpacker cycle when the eviction timer expires. Expected: the thread is not
-evicted, or not packed, until its write has landed, and the context that leaves carries the
-loaded value.
+Test. Set-up: a thread on ``u_nodelet0`` runs ``addi a0, a0, 1`` followed by a load from an
+address homed at ``u_nodelet1``, and contexts arrive every five cycles. Steps: start the thread
+at each of five offsets against the arrivals. Expected: the context that leaves carries the
+incremented ``a0``, no register changes at ``u_nodelet0`` after the ``addi``, and a testbench
+assertion that the packer never selects a slot whose pending-write flag is set never fires.
 
 Packer hold one cycle late
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Trace. A thread is evicted and staged, and its context starts to leave in the next cycle. The
-two instructions issued in these cycles both read register 0 on both copies, so the packer cannot
-read word 0 in either cycle. A hold in the cycle before the flit only empties D after the flit is
-due, and the word is missing.
+Trace. A thread moves and its context starts to leave. A second thread moves and is selected
+while the first context writes flit 2, with no context staged, so its flit 1 is due four cycles
+later. The instructions picked in the cycle of the selection and in the next cycle both read
+register 0 on both copies. With the hold at two flit writes, the picker holds only in the cycle
+in which the second of them is in D, the bubble reaches D one cycle later, and word 0 is read one
+cycle too late for flit 1. Holding at three flit writes keeps the second instruction out of D.
 
 Test. Set-up: the network model sends ``u_nodelet0`` a context every five cycles whose
 instruction loads from an address homed at ``u_nodelet1``, while the other slots run
 ``add a0, a0, a1`` in a loop, which reads the macro of ``a0`` and ``a1`` on both copies. Steps:
-run until 50 contexts have left ``u_nodelet0``. Expected: each context's five flits leave on five
-consecutive cycles, the picker leaves a cycle empty before a word would be missed, and every
-context matches the reference model.
+run until 50 contexts have left ``u_nodelet0``. Expected: the five flits of each context are
+written to the egress queue in consecutive cycles, except that flit 1 of a context promoted in
+the cycle after its selection may be written one cycle late. No flit is later than that, the
+picker leaves a cycle empty before a word would be missed, and every context matches the
+reference model.
+
+Six-cycle departure
+~~~~~~~~~~~~~~~~~~~
+
+Trace. A thread goes to move while the packer is idle, and the packer selects it in the next
+cycle. The instruction picked in the same cycle reads register 0 on both copies. It is in D in
+the cycle in which the context is promoted, which is the last cycle in which the words of flit 1
+can be read for flit 1 to follow flit 0 at once. The hold raised in that cycle empties D one
+cycle later, and flit 1 is written one cycle late. The run removes the exception from the check,
+and the model finds the case that the specification describes.
+
+Test. Set-up: one thread on ``u_nodelet0`` loads from an address homed at ``u_nodelet1``, and a
+second thread runs ``add sp, sp, gp`` in a loop (``x2`` and ``x3`` share macro 1 and flit 1).
+Steps: start the second thread at each of six offsets against the first. Expected: with at
+least one offset the context leaves in six cycles with flit 1 one cycle late, with no offset
+does it take longer, and the context matches the reference model.
 
 What the models leave out
 -------------------------
@@ -574,9 +644,15 @@ and of any ready thread, which includes the rotating choice, and it does not mod
 register writes, which the pipeline model covers. Liveness with three roaming threads is checked
 without network resets, and with network resets only with two.
 
-The pipeline model has no instruction cache, since the picker may issue nothing in any cycle,
-which covers the cycles given to line fills. It has no stores and no branches, which read
-registers as the ALU operation does and write none. It has two of the four macros, one word per
-macro and thread, and no half-word writes. The egress queue always has room, so the packer
-starts a context as soon as the previous one has left, and eviction is requested only in cycles
-in which nothing issues.
+The pipeline model has no instruction cache and no request queue. The picker may issue nothing
+in any cycle, which covers the cycles held for line fills and for the request queue, and fetch
+passes are left out. There are no stores and no branches, which read registers as the ALU
+operation does and write none, no ``x0`` and no half-word writes. The model has two of the four
+macros and one register per macro and thread. Every pass reads one macro on both copies, which
+is the worst case for the packer's words in that macro. A pass that reads two macros leaves one
+port of each to the packer, and the order in which the packer then reads two words of one macro
+is not modelled. A load response may come in any cycle after the load has reached F, earlier
+than the memory channel allows. The picker issues any eligible thread and an arrival takes any
+free slot, which covers the rotating and lowest-slot choices of the RTL, and an eviction pass
+may be picked in any cycle. The spill writes are not modelled, and the egress queue always has
+room except in ``pipeline-egress-stalls``.

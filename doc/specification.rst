@@ -466,8 +466,9 @@ macro to the packer. A context therefore leaves in five cycles while the egress 
 One case takes six. A context selected while the packer has no context staged is promoted in its first cycle,
 and the words of flit 1 are due in that same cycle, one cycle before any hold can take effect. If the
 instruction in D then reads both copies of the macro that holds them, flit 1 is written a cycle late and the
-context leaves in six cycles. Because the next context is staged while the previous one leaves, this case does
-not occur while contexts leave back to back, so the sustained rate of one context every five cycles holds.
+context leaves in six cycles. This happens only when no thread was waiting in move as the previous context
+reached its last flits. While threads wait in move, each context is staged during its predecessor's flits, so
+the sustained rate of one context every five cycles holds.
 
 **Egress.** A flit is read from the egress queue whenever the queue is not empty and a credit for the switch's input
 buffer is left, and goes out through the egress register. The credit counter starts at that buffer's depth, 8 for

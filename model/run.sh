@@ -24,7 +24,7 @@ build() {
       return 1
     fi
   done
-  rumur --deadlock-detection stuck --counterexample-trace full --threads "${VERIFIER_THREADS:-4}" \
+  rumur --deadlock-detection stuck --pack-state off --counterexample-trace full --threads "${VERIFIER_THREADS:-2}" \
     --output "$out/$name.c" "$out/$name.m" || return 1
   cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
 }
