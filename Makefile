@@ -9,12 +9,14 @@ RTL_NODELET := $(sort $(wildcard rtl/nodelet/*.sv))
 RTL_TILE := $(sort $(wildcard rtl/tile/*.sv))
 SIM_MODELS := $(sort $(wildcard sim/macros/*.v)) sim/cells/asap7_cells.v
 
-.PHONY: all lint bench model hop xreset xreset-fails ci signoff-ci early check-floorplan-gpl signoff clean
+.PHONY: all lint bench model hop xreset xreset-fails ci signoff-ci early check-floorplan-gpl check-chains-gpl signoff clean
 
 all: ci
 
 -include flow/flow.mk
 -include flow/tile.mk
+-include flow/scan.mk
+-include flow/measure.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module tile \
@@ -53,13 +55,32 @@ early: build/nodelet/4_gpl.odb
 	$(SIGNOFF) run signoff/tile.toml -j $(THREADS) -D nodelet_views=build/nodelet_views_early \
 	  --early build/tile_early/1_synth.v --out build/signoff/tile.early
 
-ci: lint hop xreset signoff-ci nodelet-gpl check-floorplan-gpl early
+# chains of the globally placed nodelet against their definitions, and the check failing on a broken chain
+check-chains-gpl: build/nodelet/4_gpl.odb
+	$(MAKE) check-chains check-chains-fails LEVEL=nodelet CHAIN_STAGE=4_gpl \
+	  CHAIN_DEFINITIONS=build/nodelet/scan_chains.json
+
+ci: lint hop xreset signoff-ci nodelet-gpl check-floorplan-gpl check-chains-gpl early
 
 # Every level from the RTL to GDS and its hand-off views, then the whole sign-off run of the nodelet and
-# of the tile, each recorded in runs/signoff.csv.
+# of the tile, each recorded in runs/signoff.csv, and the project's own checks. Every check runs, and
+# the target fails at the end if any did.
+OWN_CHECKS := hop xreset xreset-synth xreset-final measure \
+  check-chains.nodelet check-chains.tile scan-sim.nodelet scan-sim.tile
+
 signoff: views
-	$(SIGNOFF) run signoff/nodelet.toml -j $(THREADS) --record --out build/signoff/nodelet
-	$(SIGNOFF) run signoff/tile.toml -j $(THREADS) --record --out build/signoff/tile
+	-$(SIGNOFF) run signoff/nodelet.toml -j $(THREADS) --record --out build/signoff/nodelet
+	-$(SIGNOFF) run signoff/tile.toml -j $(THREADS) --record --out build/signoff/tile
+	@status=0; for check in $(OWN_CHECKS); do \
+	  target=$${check%%.*}; level=$${check#*.}; [ "$$level" = "$$check" ] && level=nodelet; \
+	  if $(MAKE) $$target LEVEL=$$level > build/$$check.log 2>&1; then echo "PASS $$check"; \
+	  else echo "FAIL $$check (build/$$check.log)"; status=1; fi; \
+	done; \
+	for level in nodelet tile; do \
+	  verdict=$$($(PYTHON_EXE) -c "import json,sys; print(json.load(open(sys.argv[1]))['verdict'])" \
+	    build/signoff/$$level/report.json 2>/dev/null); \
+	  echo "$$verdict signoff $$level"; [ "$$verdict" = PASS ] || status=1; \
+	done; exit $$status
 
 clean:
 	rm -rf build/*

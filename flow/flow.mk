@@ -134,6 +134,8 @@ build/$(1)/8_finish.odb: build/$(1)/8_finish.stamp
 	$$(call run_stage,$(1),8_finish,LEVEL=$(1) OUT_DIR=build/$(1) THREADS=$(3) IN=build/$(1)/8_eco.odb \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(3) flow/lib/finish.tcl)
 
+build/$(1)/8_finish.v build/$(1)/8_finish.def: build/$(1)/8_finish.odb ;
+
 build/$(1)/8_finish.gds: build/$(1)/8_finish.odb flow/lib/gds.py
 	$$(call run_stage,$(1),8_gds,TOP=$(1) DEF=build/$(1)/8_finish.def OUT=$$@ \
 	  LEFS="$$(GDS_LEFS_$(1))" GDS_FILES="$$(GDS_FILES_$(1))" ALLOW_EMPTY='^fake' \

@@ -108,12 +108,20 @@ tile-gds: build/tile/8_finish.gds
 
 # hand-off views of both levels
 $(eval $(call view_rules,tile,build/tile/8_finish.odb,build/tile_views,propagated,$(NODELET_VIEWS)))
-HANDOFF_nodelet := $(NODELET_VIEWS) $(addprefix $(NODELET_VIEWS_DIR)/nodelet,.v .spef _func.sdc _shift.sdc _capture.sdc .gds)
+HANDOFF_nodelet := $(NODELET_VIEWS) $(addprefix $(NODELET_VIEWS_DIR)/nodelet,.v .spef _func.sdc _shift.sdc _capture.sdc .gds \
+  _chains.json)
 HANDOFF_tile := $(addprefix build/tile_views/tile,.lef _slow.lib _fast.lib _typical.lib .v .spef _func.sdc _shift.sdc \
-  _capture.sdc .gds)
+  _capture.sdc .gds _chains.json)
 
 $(NODELET_VIEWS_DIR)/nodelet.gds: build/nodelet/8_finish.gds
 	cp $< $@
+
+# chain definitions with each chain's shift clock; the flops keep their names through the flow
+$(NODELET_VIEWS_DIR)/nodelet_chains.json: build/nodelet/8_finish.odb
+	cp build/nodelet/scan_chains.json $@
+
+build/tile_views/tile_chains.json: build/tile/8_finish.odb $(NODELET_VIEWS_DIR)/nodelet_chains.json flow/lib/chains.py
+	$(PYTHON_EXE) flow/lib/chains.py $(NODELET_VIEWS_DIR)/nodelet_chains.json build/tile/scan_chains.json $@
 
 build/tile_views/tile.gds: build/tile/8_finish.gds
 	cp $< $@

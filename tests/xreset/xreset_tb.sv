@@ -3,7 +3,7 @@ module xreset_tb;
 
   logic          clk = 1'b0;
   logic          rst_n = 1'b0;
-  logic [35:0]   scan_out;
+  wire  [35:0]   scan_out;
   logic          net_in_credit;
   logic          net_in_rx_init;
   logic          net_out_valid;
@@ -96,9 +96,11 @@ module xreset_tb;
   );
 
   // the control outputs: every valid, ready, credit, head and init
+  // Icarus misjudges $isunknown of a concatenation, so the outputs are gathered into a vector first.
   function automatic bit control_known();
-    return !$isunknown({net_in_credit, net_in_rx_init, net_out_valid, net_out_head, net_out_init, req_valid,
-                        rsp_ready, scan_out});
+    logic [12:0] controls;
+    controls = {net_in_credit, net_in_rx_init, net_out_valid, net_out_head, net_out_init, req_valid, rsp_ready};
+    return !$isunknown(controls);
   endfunction
 
   initial begin

@@ -1,0 +1,53 @@
+# scan chain check, scan shift simulation and four-state reset simulation of the netlists
+
+LEVEL ?= nodelet
+CHAIN_STAGE ?= 8_finish
+CHAIN_DEFINITIONS ?= build/$(LEVEL)_views/$(LEVEL)_chains.json
+SCAN_BUILD ?= build/scan
+
+.PHONY: check-chains check-chains-fails scan-sim scan-sim-fails xreset-synth xreset-synth-fails xreset-final \
+  xreset-final-fails
+
+# chains of one level, against its chain definitions unless CHAIN_DEFINITIONS is empty
+check-chains: build/$(LEVEL)/$(CHAIN_STAGE).odb
+	DATABASE=$< LEVEL=$(LEVEL) CHAINS=$(CHAIN_DEFINITIONS) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/check_chains
+
+# A copy with a broken chain (nodelet) or with two chains joined across the phases (tile) must fail.
+check-chains-fails: build/$(LEVEL)/$(CHAIN_STAGE).odb
+	@mkdir -p $(SCAN_BUILD)/cases
+	if [ "$(LEVEL)" = tile ]; then \
+	  DATABASE=$< JOINED=$(SCAN_BUILD)/cases/tile_joined.odb \
+	    $(OPENROAD) -exit -no_init -no_splash -threads 1 tests/cases/join_chains.tcl; \
+	else \
+	  DATABASE=$< BROKEN=$(SCAN_BUILD)/cases/$(LEVEL)_broken.odb \
+	    $(OPENROAD) -exit -no_init -no_splash -threads 1 tests/cases/break_chain.tcl; \
+	fi
+	! DATABASE=$(SCAN_BUILD)/cases/$(LEVEL)_$(if $(filter tile,$(LEVEL)),joined,broken).odb LEVEL=$(LEVEL) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/check_chains
+
+# shift, capture and shift through every chain of the final netlist
+SCAN_NETLISTS := build/$(LEVEL)/8_finish.v $(if $(filter tile,$(LEVEL)),build/nodelet/8_finish.v)
+
+scan-sim: $(SCAN_NETLISTS) $(CHAIN_DEFINITIONS)
+	CHAINS=$(CHAIN_DEFINITIONS) SCAN_BUILD_DIR=$(SCAN_BUILD)/$(LEVEL) sh tests/scan/run.sh $(LEVEL)
+
+# the same simulation with one scan input of the last chain left open must fail
+scan-sim-fails: $(SCAN_NETLISTS) $(CHAIN_DEFINITIONS)
+	@mkdir -p $(SCAN_BUILD)/cases
+	tclsh tests/cases/open_scan_input.tcl $< $(CHAIN_DEFINITIONS) $(SCAN_BUILD)/cases/$(LEVEL)_open.v
+	! NETLIST=$(SCAN_BUILD)/cases/$(LEVEL)_open.v CHAINS=$(CHAIN_DEFINITIONS) \
+	  SCAN_BUILD_DIR=$(SCAN_BUILD)/$(LEVEL)_open sh tests/scan/run.sh $(LEVEL)
+
+# the four-state reset simulation on the synthesised and final netlists, and with the reset cut
+xreset-synth: build/tile/1_synth.v build/nodelet/1_synth.v
+	sh tests/xreset/run.sh synth
+
+xreset-synth-fails: build/tile/1_synth.v build/nodelet/1_synth.v
+	sh tests/xreset/run.sh synth fails
+
+xreset-final: build/tile/8_finish.v build/nodelet/8_finish.v
+	sh tests/xreset/run.sh final
+
+xreset-final-fails: build/tile/8_finish.v build/nodelet/8_finish.v
+	sh tests/xreset/run.sh final fails
