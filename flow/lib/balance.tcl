@@ -57,7 +57,7 @@ proc insert_delay {pin_name count} {
   for {set index 0} {$index < $count} {incr index} {
     set buffer [odb::dbInst_create $block $master "clock_delay_${base}_$index"]
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "clock_delay_${base}_$index"]
+    set net [odb::dbNet_create $block "clock_delay_net_${base}_$index"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $buffer setLocation $x $y

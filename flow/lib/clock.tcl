@@ -28,10 +28,11 @@ puts "memory clock pins held off the tree: [expr {[llength $memory_clocks] / 2}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -repair_clock_nets
 
-# Each memory clock pin gets a large buffer of its own, driven from the tree one level above the leaf
+# Each memory clock pin gets a large buffer of its own at the pin, fed from the net that feeds the leaf
 # buffer nearest to it, so that it is clocked with the registers around it. A memory's clock pin loads
-# like forty registers: on a leaf net it arrived 150 ps after them, and with its own buffer on the leaf
-# buffer's input net 60 ps after them.
+# like forty registers: on a leaf net it arrived 150 ps after them, and from a buffer beside the leaf
+# buffer 140 ps after them, through 80 um of wire. No net of the tree feeds more than two memory buffers,
+# since a shared net slowed its other leaves by 60 ps.
 proc leaf_buffers {root} {
   set found {}
   set pending [list $root]
@@ -64,33 +65,29 @@ proc leaf_buffers {root} {
 }
 
 set memory_buffer [[ord::get_db] findMaster $memory_clock_buffer]
+set feeds {}
 set index 0
 foreach {term net} $memory_clocks {
   set box [$term getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 0
+  set ranked {}
   foreach buffer [leaf_buffers $net] {
     lassign [$buffer getLocation] buffer_x buffer_y
-    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
-    }
+    lappend ranked [list [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}] [[$buffer findITerm A] getNet] \
+      $buffer_x $buffer_y]
   }
   set feed $net
-  if {$best ne ""} {
-    set feed [[$best findITerm A] getNet]
-    foreach driver_term [$feed getITerms] {
-      set driver [$driver_term getInst]
-      if {[$driver_term isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
-        set feed [[$driver findITerm A] getNet]
-      }
+  foreach item [lsort -integer -index 0 $ranked] {
+    lassign $item distance candidate candidate_x candidate_y
+    if {![dict exists $feeds $candidate] || [dict get $feeds $candidate] < 2} {
+      set feed $candidate
+      break
     }
   }
+  dict incr feeds $feed
   set buffer [odb::dbInst_create $block $memory_buffer "clock_memory_$index"]
-  set leaf [odb::dbNet_create $block "clock_memory_$index"]
+  set leaf [odb::dbNet_create $block "clock_memory_net_$index"]
   $leaf setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $leaf

@@ -8,9 +8,10 @@ source $platform_dir/setRC.tcl
 source flow/$::env(LEVEL)/clock.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 
-# Lower layers keep more room for pin access, since most ASAP7 pins are on M1 and M2.
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.3
-set_global_routing_layer_adjustment M2 0.5
+# M2 keeps more room for pin access, since most ASAP7 pins are on M1 and M2. At 0.3 on every layer the
+# nodelet kept 525 overflows beside the register-file pins after 50 rounds; at 0.15 it kept 4 after 3.
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.15
+set_global_routing_layer_adjustment M2 0.35
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion.rpt -verbose
 

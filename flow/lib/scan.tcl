@@ -147,12 +147,16 @@ proc scan_stitch {} {
       set driver [[$inst findITerm QN] getNet]
     }
 
-    # The output port was tied low in the RTL; it leaves the tie net for the last flop's output, and
-    # a tie cell left without a load goes.
+    # The output port was tied low in the RTL. It leaves the tie net for the last flop's output, the
+    # tie net loses the port's name, which would join the two in the netlist, and a tie cell left
+    # without a load goes.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set tie_net [$port getNet]
     $port disconnect
     $port connect $driver
+    if {$tie_net ne "NULL" && [$tie_net getName] eq [$port getName]} {
+      $tie_net rename "scan_tie_$chain"
+    }
     if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
       set tie [[lindex [$tie_net getITerms] 0] getInst]
       if {[string match TIE* [[$tie getMaster] getName]]} {
