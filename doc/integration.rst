@@ -88,7 +88,25 @@ not included.
 Hand-off views
 --------------
 
-The hand-off views are the GDS, LEF abstract, Liberty at the slow and fast corners, netlist, SPEF and the sign-off
-SDC of each level. The flow does not yet route either level, so only the nodelet's LEF abstract and Liberty exist
-(``make nodelet-views``), written from the placed nodelet with ideal clocks; they are estimates. Each Liberty view is
-written in a session of its own with one corner loaded.
+``make views`` builds the hand-off views of both levels from their routed databases, each in a session of its own
+with one corner loaded. They lie in ``build/nodelet_views`` and ``build/tile_views``.
+
+.. list-table:: Hand-off views of each level
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the layout, with the kit's cells and, at the tile, the nodelet's layout merged in; the fakeram and
+       fakeregfile memories have no layout in the kit
+   * - ``LEVEL.lef``
+     - the abstract, with obstructions over every used layer
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib``
+     - timing models at SS, FF and TT, written with propagated clocks on the extracted parasitics and from
+       constraints without ``set_driving_cell``
+   * - ``LEVEL.v``, ``LEVEL.spef``
+     - the final netlist without fill and tap cells, and its parasitics; the kit has one set of extraction rules
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``
+     - the sign-off constraints of each mode, with the port budgets resolved against the layout's clock arrivals
+   * - ``LEVEL_chains.json``
+     - the chain definitions: ports, shift clock, length and flops in shift order of every chain

@@ -746,6 +746,14 @@ selects the shift clock when ``test_mode`` and ``scan_en`` are both 1. The tile'
 ``clk`` pin and keeps the skew between partitions within 30 ps at each corner. Clock gates are ASAP7 ICG cells with
 ``scan_en`` on their test enable.
 
+Each level's tree is built from the output of its ``clock_mux`` with large buffers (``BUFx4`` to ``BUFx12``) and
+estimated on M5. The memories are held off the tree while it is built, because the tree builder would give them a
+tree of their own. Each memory clock pin then gets a ``BUFx12`` of its own at the pin, fed from the net that feeds
+the nearest leaf buffer, so that the memory is clocked close to the registers around it. At the tile, the nodelets'
+clock pins and the top's registers are brought together by chains of buffers: each nodelet pin is compared by its
+arrival plus the insertion delay that the nodelet's view gives with the mean arrival at the top's registers, and a
+chain goes ahead of every nodelet pin that is early, or ahead of the top's ``clock_mux`` when the nodelets are late.
+
 ``clock_mux`` is a plain AND-OR of gates, not a glitch-free multiplexer. ``test_mode`` and ``scan_en`` therefore
 change only while ``clk``, ``scan_clk_even`` and ``scan_clk_odd`` are all held low, at least 20 ns before and after
 the change, and capture gives a counted number of ``clk`` pulses. A glitch-free multiplexer would need
@@ -793,9 +801,15 @@ Scan
 ~~~~
 
 Scan flops are ASAP7 SDFH cells, which have only QN, so chains invert. Each nodelet has eight chains and the top
-four, balanced at each level so that the longest and the shortest chain differ by at most 2%. Chains are inserted
-after synthesis and reordered after placement. At about 700 flops a nodelet chain (an estimate from 5,600 flops a
-nodelet), one load takes 3.5 us at 200 MHz.
+four, balanced at each level so that the longest and the shortest chain differ by at most 2%. Every flop is swapped
+for its SDFH twin of the same drive and threshold at the end of the floorplan stage, with ``SE`` on ``scan_en``.
+After global placement the flops are cut into as many columns of equal count as there are chains, and each column
+is walked north along its west half and back south along its east half, so that both ends of a chain lie near the
+south pins. The two flops of the reset synchronizer stay out of the chains. A nodelet chain holds 713 or 714
+flops and a top chain 1,660, so one load takes 3.6 us in a nodelet and 8.3 us at the top at 200 MHz.
+
+The flow writes the chain definitions beside each level's views: every chain's ports, shift clock, length and its
+flops in shift order from ``scan_in`` to ``scan_out``.
 
 .. list-table:: Chains and phases
    :header-rows: 1
