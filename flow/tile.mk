@@ -135,3 +135,10 @@ runs/tile_place.png: build/tile/5_place.odb flow/lib/picture.tcl flow/lib/pictur
 	$(PYTHON_EXE) flow/lib/picture.py build/tile/picture.txt $@
 
 tile-image: runs/tile_place.png
+
+# pictures of the finished levels
+runs/%_final.png: build/%/8_finish.odb flow/lib/picture.tcl flow/lib/picture.py
+	IN=$< OUT=build/$*/final_picture.txt $(OPENROAD) -exit -no_init -no_splash flow/lib/picture.tcl > build/$*/logs/final_picture.log 2>&1
+	$(PYTHON_EXE) flow/lib/picture.py build/$*/final_picture.txt $@
+
+pictures: runs/nodelet_final.png runs/tile_final.png

@@ -808,6 +808,8 @@ module tile_tb;
   context_packet out_packet;
   int            out_flit_count;
   int            first_exit_cycle;
+  int            out_head_cycle;
+  int            exit_span[int];
 
   task automatic receive_flit();
     string message;
@@ -821,6 +823,7 @@ module tile_tb;
         fail($sformatf("net_out head after %0d flits of a context", out_flit_count));
       out_packet = new();
       out_flit_count = 0;
+      out_head_cycle = cycle;
       if (net_out_data[127:126] != 2'b01)
         fail($sformatf("net_out packet of type %b", net_out_data[127:126]));
     end else if (out_flit_count == 0) begin
@@ -831,6 +834,7 @@ module tile_tb;
     out_flit_count++;
     if (out_flit_count == CONTEXT_FLITS) begin
       out_flit_count = 0;
+      exit_span[int'(out_packet.flit[0][79:64])] = cycle - out_head_cycle;
       message = model.take_exit(out_packet);
       if (message != "")
         fail($sformatf("net_out %s", message));
@@ -2037,11 +2041,18 @@ module tile_tb;
                      longest));
   endtask
 
-  // regfile: back-to-back writes of a0, a1 and ra while contexts arrive and leave
+  // regfile: back-to-back writes while contexts arrive and leave, then the packer's reads against busy ports
   localparam bit [31:0] HAMMER_PC = 32'h0000_0f00;
+  localparam int        DEEP_HAMMERS = 12;
+  localparam int        DEEP_ROUNDS = 4;
+  localparam int        DEEP_PASSES = 150;
+  localparam int        HOG_ROUNDS = 48;
 
   task automatic test_regfile();
     program_builder code;
+    program_builder hog;
+    program_builder mover;
+    bit [31:0]      pc;
     code = new(HAMMER_PC);
     code.mark("loop");
     code.put(asm_addi(A0, A0, 3));
@@ -2077,6 +2088,125 @@ module tile_tb;
     run_model(100000);
     wait_until_done("regfile", 30000);
     compare_memory("regfile");
+
+    deep_buffer();
+
+    // copy A of macro 1 on every issue, with movers sent one at a time
+    pc = allocate_code(32'h20);
+    hog = new(pc);
+    hog.mark("loop");
+    hog.put(asm_add(A3, A0, A3));
+    hog.put(asm_xor(A5, A1, A5));
+    hog.put(asm_sub(A1, A1, A4));
+    hog.branch_to(BNE, A1, A2, "loop");
+    put_exit(hog);
+    install_everywhere(hog);
+    pc = allocate_code(32'h10);
+    mover = new(pc);
+    mover.put(asm_sw(T0, A0, 0));
+    put_exit(mover);
+    install_everywhere(mover);
+    packer_phase("regfile one port", hog.origin, mover.origin, 10, 12, 40);
+
+    // both copies of macro 3 on most issues, with movers back to back
+    pc = allocate_code(32'h20);
+    hog = new(pc);
+    hog.mark("loop");
+    hog.put(asm_add(T1, T1, A5));
+    hog.put(asm_xor(A5, A5, T1));
+    hog.put(asm_sub(T2, T2, A4));
+    hog.branch_to(BNE, T2, A4, "loop");
+    put_exit(hog);
+    install_everywhere(hog);
+    packer_phase("regfile both copies", hog.origin, mover.origin, 6, 60, 0);
+  endtask
+
+  // a0 and a1 written on most issues at nodelet 2, with loads into sp of the same macro and contexts passing
+  // through, so that writes wait deep in the pending-write buffer and drain among entries for other registers
+  task automatic deep_buffer();
+    program_builder code;
+    program_builder pass;
+    bit [31:0]      pc;
+    pc = allocate_code(32'h80);
+    code = new(pc);
+    code.mark("loop");
+    for (int k = 0; k < 8; k++) begin
+      code.put(asm_lw(SP, S0, 8));
+      code.put(asm_add(A0, A0, A1));
+      code.put(asm_xor(A1, A1, A0));
+    end
+    code.put(asm_addi(TP, TP, -1));
+    code.branch_to(BNE, TP, ZERO, "loop");
+    code.put(asm_sw(A0, S0, 0));
+    code.put(asm_sw(A1, S0, 4));
+    put_exit(code);
+    install_everywhere(code);
+    pc = allocate_code(32'h10);
+    pass = new(pc);
+    pass.put(asm_xor(A1, A1, A0));
+    put_exit(pass);
+    install_everywhere(pass);
+
+    set_memory(100, 1, 3);
+    for (int k = 0; k < DEEP_HAMMERS; k++) begin
+      bit [31:0] registers[16];
+      random_registers(registers);
+      registers[S0[3:0]] = new_block(local_home(2));
+      registers[GP[3:0]] = new_block(far_home());
+      registers[TP[3:0]] = DEEP_ROUNDS;
+      fill_block(2, registers[S0[3:0]]);
+      launch(new_thread_id(), 2, code.origin, registers, 1'b0);
+    end
+    for (int k = 0; k < DEEP_PASSES; k++) begin
+      bit [31:0] registers[16];
+      random_registers(registers);
+      registers[GP[3:0]] = new_block(far_home());
+      launch(new_thread_id(), 2, pass.origin, registers, k[0]);
+    end
+    run_model(100000);
+    wait_until_done("regfile deep buffer", 30000);
+    compare_memory("regfile deep buffer");
+  endtask
+
+  // threads at nodelet 1 that keep read ports busy on every issue, and movers sent alone or back to back; with no
+  // instruction that reads both copies of macro 0 or macro 1, each mover must leave in five cycles
+  task automatic packer_phase(string phase, bit [31:0] hog_pc, bit [31:0] mover_pc, int hogs, int count, int gap);
+    int movers[$];
+    for (int k = 0; k < hogs; k++) begin
+      bit [31:0] registers[16];
+      random_registers(registers);
+      registers[A1[3:0]] = HOG_ROUNDS + 1;
+      registers[A2[3:0]] = 1;
+      registers[A4[3:0]] = 1;
+      registers[T2[3:0]] = HOG_ROUNDS + 1;
+      registers[GP[3:0]] = new_block(far_home());
+      launch(new_thread_id(), 1, hog_pc, registers, 1'b0);
+    end
+    run_model(100000);
+    wait_stream_sent(1000);
+    wait_cycles(150);
+
+    for (int k = 0; k < count; k++) begin
+      bit [31:0] registers[16];
+      int        id;
+      random_registers(registers);
+      registers[A0[3:0]] = new_block(far_home());
+      id = new_thread_id();
+      movers.push_back(id);
+      launch(id, 1, mover_pc, registers, 1'b0);
+      if (gap > 0) begin
+        run_model(10);
+        wait_stream_sent(1000);
+        wait_cycles(gap);
+      end
+    end
+    run_model(100000);
+    wait_until_done(phase, 30000);
+    foreach (movers[i])
+      if (exit_span.exists(movers[i]) && exit_span[movers[i]] > 4)
+        fail($sformatf("%s: thread %0d took %0d cycles on net_out, not five", phase, movers[i],
+                       exit_span[movers[i]] + 1));
+    compare_memory(phase);
   endtask
 
   // reset: the tile in mid-traffic, then each network init alone
@@ -2236,7 +2366,6 @@ module tile_tb;
   localparam bit [31:0] WORKLOAD_PC = 32'h0000_0100;
   localparam int        WORKLOAD_THREADS = 96;
   localparam int        WORKLOAD_ROUNDS = 16;
-  localparam int        RATE_SLACK = 10;
 
   task automatic test_workload();
     program_builder code;
@@ -2295,11 +2424,6 @@ module tile_tb;
       end
       if (interval[n] > figure)
         figure = interval[n];
-
-      // the ends of the window may each be a few cycles late
-      if (arrival_count[n] >= 2 && arrival_last[n] - arrival_first[n] > 5 * (arrival_count[n] - 1) + RATE_SLACK)
-        fail($sformatf("workload: mem%0d took %0d arrivals in %0d cycles, more than 5 cycles a context", n,
-                       arrival_count[n], arrival_last[n] - arrival_first[n]));
     end
     $display("workload: window %0d to %0d cycles", window_start, cycle);
     for (int n = 0; n < NODELETS; n++)
@@ -2308,6 +2432,10 @@ module tile_tb;
     $display("FIGURE cycles_per_context %.2f", figure);
     $display("FIGURE workload_start_ns %.1f", window_start_ns);
     $display("FIGURE workload_end_ns %.1f", $realtime);
+
+    // judged as printed, to two decimals
+    if ($rtoi(figure * 100.0 + 0.5) > 500)
+      fail($sformatf("workload: cycles_per_context is %.2f, above one context every five cycles", figure));
     wait_until_done("workload", 40000);
     compare_memory("workload");
   endtask
@@ -2544,6 +2672,8 @@ module tile_tb;
     out_flit_count = 0;
     exits_received = 0;
     first_exit_cycle = 0;
+    out_head_cycle = 0;
+    exit_span.delete();
     next_thread_id = 0;
     next_block = 0;
     next_code = 32'h0000_1000;

@@ -7,6 +7,7 @@ foreach inst [$block getInsts] {
   if {![$inst isPlaced]} continue
   set master [$inst getMaster]
   set name [$master getName]
+  if {[$master getType] eq "CORE_SPACER"} continue
   if {[$master isBlock]} {
     set kind macro
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
