@@ -1271,7 +1271,9 @@ in random order after a random latency. Each run prints ``BENCH PASS`` or ``BENC
        cycles, and spilled contexts are read back in order with their registers
    * - ``+test=regfile``
      - code that writes a0 and a1 back to back while contexts arrive and leave, so that writes collide and wait in
-       the pending-write buffer, checked register by register
+       the pending-write buffer, checked register by register; a deep buffer at ``u_nodelet2`` with loads into a
+       third register; movers whose five flits must leave on consecutive cycles while the instructions read one
+       copy of a macro, and back to back while they read both copies of macro 3
    * - ``+test=reset``
      - reset in mid-traffic with a cut packet on each link, stale memory responses during and after reset, the
        network's init alone on each link, and an access and a context at full rate in the first cycle after each
@@ -1280,8 +1282,8 @@ in random order after a random latency. Each run prints ``BENCH PASS`` or ``BENC
      - 96 threads, 16 in the slots of each nodelet and 8 more on their way to each, a spill area of 70 places, a
        home store and an ALU instruction on a0 and a1 for each visit, a memory that is always ready with read
        latencies of 6 to 14 cycles, and a cold cache; prints ``FIGURE cycles_per_context``, the largest over
-       nodelets and both directions of the mean interval between context heads in the measuring window, and gives
-       the activity for power
+       nodelets and both directions of the mean interval between context heads in the measuring window, fails
+       when it exceeds 5.00, and gives the activity for power
    * - ``+test=random`` with ``+seed=1``, ``2`` and ``3``
      - generated programs under random hash settings, code bases, thread enables and spill areas, with the memory
        taking a request in 40% to 100% of cycles, read latencies of 1 to 54 cycles, and random network timing
