@@ -36,6 +36,12 @@ model = ["sim/macros/fakeram_256x64.v"]
 name = "fakeram7_64x21"
 model = ["sim/macros/fakeram7_64x21.v"]
 
+# With 16 threads the slot field of a memory tag never sets bit 4; the port keeps the width of 32
+[[allow]]
+what = "constant_output"
+names = ["mem_req_tag[4]"]
+reason = "the tag's slot field is five bits wide for 32 threads, and THREADS = 16 never sets its top bit"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

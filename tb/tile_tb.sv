@@ -633,7 +633,7 @@ module tile_tb;
         stale_responses[n]++;
     end
 
-    if (mem_req_valid[n] && !reset_effective()) begin
+    if (mem_req_valid[n] && reset_was_effective && !reset_effective()) begin
       if (!idle_seen[n])
         fail($sformatf("mem%0d request before mem_idle was seen after reset", n));
       if (mem_req_ready[n])
@@ -710,7 +710,7 @@ module tile_tb;
     else
       in_init_age = 0;
 
-    if (net_in_credit) begin
+    if (net_in_credit && reset_was_effective) begin
       if (net_in_rx_init && !reset_effective())
         fail("net_in_credit while net_in_rx_init is high");
       else if (net_in_init && in_init_age > 3)
@@ -858,7 +858,8 @@ module tile_tb;
       out_tile_credits++;
     out_credit_delay = net_out_credit;
 
-    if (net_out_valid) begin
+    // outputs are judged only once reset has acted, since the registers start unknown
+    if (net_out_valid && reset_was_effective) begin
       if (net_out_init)
         fail("net_out flit while net_out_init is high");
       else if (net_out_rx_init) begin

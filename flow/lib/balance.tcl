@@ -7,17 +7,16 @@ proc view_insertion {file pin} {
   set channel [open $file]
   set text [read $channel]
   close $channel
-  set start [string first "pin ($pin)" $text]
-  if {$start < 0} {
-    set start [string first "pin(\"$pin\")" $text]
-  }
+  set start [string first "pin(\"$pin\")" $text]
   if {$start < 0} {
     error "$file: no pin $pin"
   }
-  set text [string range $text $start end]
   set found {}
   foreach side {min max} {
-    if {![regexp "timing_type\\s*:\\s*\"?${side}_clock_tree_path\"?\\s*;.*?values\\s*\\(\\s*\"\\s*(\[-0-9.eE\]+)" $text -> value]} {
+    set arc [string first "${side}_clock_tree_path" $text $start]
+    set values [string first "values(" $text $arc]
+    if {$arc < 0 || $values < 0 ||
+        ![regexp {^values\(\s*"\s*([-0-9.eE]+)} [string range $text $values [expr {$values + 40}]] -> value]} {
       error "$file: no ${side}_clock_tree_path arc on $pin"
     }
     lappend found $value
@@ -34,18 +33,36 @@ proc pin_arrival {name clock corner} {
   return [expr {[dict get $arrivals $clock $corner] * 1e12}]
 }
 
+# The mean over every tenth register of the top is enough to place the partitions, and much faster than
+# a pass over all of them.
 proc top_arrival {clock corner} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  if {![dict exists $means $corner]} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  set index 0
+  set skip [::clock_arrival::macros]
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] in $skip} {
+      continue
+    }
+    if {[incr index] % 10} {
+      continue
+    }
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $arrivals $clock $corner]} {
+      set total [expr {$total + [dict get $arrivals $clock $corner]}]
+      incr count
+    }
+  }
+  if {!$count} {
     error "no registers of the top on $clock"
   }
-  return [expr {[dict get $means $corner] * 1e12}]
+  return [expr {$total / $count * 1e12}]
 }
 
 proc insert_delay {pin_name count} {
   global balance_buffer
   set block [ord::get_db_block]
-  lassign [split $pin_name /] inst_name
   set term [[$block findInst [file dirname $pin_name]] findITerm [file tail $pin_name]]
   set net [$term getNet]
   set box [$term getBBox]
@@ -66,63 +83,106 @@ proc insert_delay {pin_name count} {
   $term connect $net
 }
 
-proc balance_partitions {} {
-  global balance_pins balance_tolerance balance_buffer block_macros corners
-  set slow_view [dict get $block_macros nodelet lib slow]
-  set reference_clock clk
+proc view_insertions {} {
+  global block_macros corners
+  set found {}
+  foreach corner [dict keys $corners] {
+    foreach pin {clk scan_clk} {
+      dict set found $corner $pin [view_insertion [dict get $block_macros nodelet lib $corner] $pin]
+    }
+  }
+  return $found
+}
 
-  # delay of one buffer of the chain at the slow corner, with a like load
-  set buffer_delay 14.0
-
+# Offsets of every partition clock pin against the top's registers, at each corner, in ps.
+proc partition_offsets {insertions} {
+  global balance_pins corners
+  estimate_parasitics -placement
+  set top {}
+  foreach clock {clk scan_clk_even} {
+    foreach corner [dict keys $corners] {
+      dict set top $clock $corner [top_arrival $clock $corner]
+    }
+  }
+  set offsets {}
   dict for {clock spec} $balance_pins {
     set target_clock [expr {[dict get $spec mux] eq "" ? "scan_clk_even" : $clock}]
-    for {set round 0} {$round < 3} {incr round} {
-      estimate_parasitics -placement
-      set top [top_arrival $target_clock slow]
-      set early {}
-      set late 0.0
-      foreach name [dict get $spec pins] {
-        set pin [file tail $name]
-        set offset [expr {[pin_arrival $name $clock slow] + [view_insertion $slow_view $pin] - $top}]
-        puts [format "balance %s %s: %+.1f ps against the top's registers" $clock $name $offset]
-        lappend early $name $offset
-        set late [expr {max($late, $offset)}]
+    foreach name [dict get $spec pins] {
+      foreach corner [dict keys $corners] {
+        set offset [expr {[pin_arrival $name $clock $corner] + [dict get $insertions $corner [file tail $name]] \
+          - [dict get $top $target_clock $corner]}]
+        dict set offsets $clock $name $corner $offset
       }
-      set changed 0
-      if {$late > $balance_tolerance && [dict get $spec mux] ne ""} {
-        set count [expr {int(round($late / $buffer_delay))}]
+    }
+  }
+  return $offsets
+}
+
+proc mean_offset {corner_offsets} {
+  set values [dict values $corner_offsets]
+  return [expr {([tcl::mathop::+ {*}$values]) / [llength $values]}]
+}
+
+# The slow and fast corners differ by some 40 ps at a boundary, since the top's tree and the nodelet's
+# scale apart, so each pin is placed by the mean of its two offsets. A chain buffer moves that mean by
+# about 20 ps. The top's tree is delayed first, once, by what the latest partition is late; the pins that
+# are then early are delayed in two rounds, since a buffer can be added but is never taken out.
+proc balance_partitions {} {
+  global balance_pins balance_tolerance
+  set buffer_delay 20.0
+  set insertions [view_insertions]
+
+  set offsets [partition_offsets $insertions]
+  set changed 0
+  dict for {clock spec} $balance_pins {
+    set late -1e9
+    dict for {name corner_offsets} [dict get $offsets $clock] {
+      set late [expr {max($late, [mean_offset $corner_offsets])}]
+      puts [format "balance %s %s: %+.1f ps" $clock $name [mean_offset $corner_offsets]]
+    }
+    if {[dict get $spec mux] ne "" && $late > $balance_tolerance} {
+      set count [expr {int(($late - $balance_tolerance) / $buffer_delay)}]
+      if {$count > 0} {
         insert_delay [dict get $spec mux] $count
         puts "balance $clock: $count buffers ahead of the top's tree"
         set changed 1
-        set late [expr {$late - $count * $buffer_delay}]
-      } else {
-        set late 0.0
       }
-      foreach {name offset} $early {
-        set offset [expr {$offset - $late}]
+    }
+  }
+  flush stdout
+  if {$changed} {
+    detailed_placement
+    set offsets [partition_offsets $insertions]
+  }
+
+  for {set round 0} {$round < 2} {incr round} {
+    set changed 0
+    dict for {clock pins} $offsets {
+      dict for {name corner_offsets} $pins {
+        set offset [mean_offset $corner_offsets]
+        puts [format "balance %s %s: %+.1f ps" $clock $name $offset]
         if {$offset < -$balance_tolerance} {
-          set count [expr {int(round(-$offset / $buffer_delay))}]
+          set count [expr {max(1, int(round(-$offset / $buffer_delay)))}]
           insert_delay $name $count
           puts "balance $clock: $count buffers ahead of $name"
           set changed 1
         }
       }
-      if {!$changed} {
-        break
-      }
-      detailed_placement
     }
+    flush stdout
+    if {!$changed} {
+      break
+    }
+    detailed_placement
+    set offsets [partition_offsets $insertions]
   }
-  estimate_parasitics -placement
-  foreach corner [dict keys $corners] {
-    set view [dict get $block_macros nodelet lib $corner]
-    dict for {clock spec} $balance_pins {
-      set target_clock [expr {[dict get $spec mux] eq "" ? "scan_clk_even" : $clock}]
-      set top [top_arrival $target_clock $corner]
-      foreach name [dict get $spec pins] {
-        set offset [expr {[pin_arrival $name $clock $corner] + [view_insertion $view [file tail $name]] - $top}]
+
+  dict for {clock pins} $offsets {
+    dict for {name corner_offsets} $pins {
+      dict for {corner offset} $corner_offsets {
         puts [format "balanced %s %s %s: %+.1f ps" $corner $clock $name $offset]
       }
     }
   }
+  flush stdout
 }

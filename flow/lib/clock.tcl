@@ -106,6 +106,7 @@ estimate_parasitics -placement
 detailed_placement
 
 if {[info exists balance_pins]} {
+  save_stage 6_cts_tree
   source flow/lib/balance.tcl
   balance_partitions
 }

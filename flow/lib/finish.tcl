@@ -2,8 +2,14 @@ source flow/lib/load.tcl
 source flow/lib/checks.tcl
 read_db $::env(IN)
 
-# fillers close every row; decaps stay out, since they are placed after routing
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fillers of every threshold close the rows, each beside cells of its own implant. Decaps stay out,
+# since they are placed after routing.
+set fillers {}
+foreach flavour $synth_flavours {
+  set tag [flavour_tag $flavour]
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supplies

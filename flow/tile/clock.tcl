@@ -15,8 +15,8 @@ set hold_margin 5
 set balance_buffer BUFx2_ASAP7_75t_R
 set balance_tolerance 10.0
 set balance_pins {
-  clk {mux u_clock_mux/u_mux/B1 pins {u_nodelet0/clk u_nodelet1/clk u_nodelet2/clk u_nodelet3/clk}}
-  scan_clk_even {mux u_clock_mux/u_mux/A1 pins {u_nodelet0/scan_clk u_nodelet2/scan_clk}}
+  clk {mux u_clock_mux.u_mux/B1 pins {u_nodelet0/clk u_nodelet1/clk u_nodelet2/clk u_nodelet3/clk}}
+  scan_clk_even {mux u_clock_mux.u_mux/A1 pins {u_nodelet0/scan_clk u_nodelet2/scan_clk}}
   scan_clk_odd {mux "" pins {u_nodelet1/scan_clk u_nodelet3/scan_clk}}
 }
 
