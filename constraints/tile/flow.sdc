@@ -12,6 +12,12 @@ set_clock_uncertainty -hold 10 [get_clocks {scan_clk_even scan_clk_odd}]
 # run together in shift and stay timed against each other.
 set_clock_groups -logically_exclusive -group [get_clocks clk] -group [get_clocks {scan_clk_even scan_clk_odd}]
 
+# test_mode and scan_en change only while every clock has been held low for 20 ns and stay so for 20 ns
+# after (the clock switching rule, asserted by the scan simulation), so their paths get a second core
+# period in the flow. The sign-off modes hold both by case analysis.
+set_multicycle_path 2 -setup -from [get_ports {test_mode scan_en}]
+set_multicycle_path 1 -hold -from [get_ports {test_mode scan_en}]
+
 set network_clock clk
 set memory_clocks {clk clk clk clk}
 set scan_clocks {scan_clk_even scan_clk_odd scan_clk_even scan_clk_odd scan_clk_even}

@@ -22,6 +22,7 @@ if [ "$level" = tile ]; then
   netlists="$netlist $nodelet_netlist"
   define=-DTILE
 fi
+define="$define ${SCAN_DEFINES:-}"
 
 # cell models from the kit's Liberty
 if [ ! -s "$build/cells.v" ] || [ tests/scan/cell_models.tcl -nt "$build/cells.v" ]; then

@@ -46,6 +46,33 @@ module scan_tb;
 `endif
   endtask
 
+  // The clock switching rule: test_mode and scan_en change only while every clock has been low for
+  // SETTLE and stays low for SETTLE after. The flow's multicycle on the test controls rests on it.
+`ifdef TILE
+  wire any_clock = clk | scan_clk_even | scan_clk_odd;
+`else
+  wire any_clock = clk | scan_clk;
+`endif
+  realtime clocks_low_since = 0.0;
+  realtime control_changed_at = -1.0e9;
+
+  always @(negedge any_clock)
+    clocks_low_since = $realtime;
+
+  always @(posedge any_clock)
+    if ($realtime - control_changed_at < SETTLE) begin
+      $display("SCAN FAIL: a clock rose %0.1f ns after a change of test_mode or scan_en", $realtime - control_changed_at);
+      failures++;
+    end
+
+  always @(test_mode or scan_en) begin
+    if ($realtime > 0 && (any_clock === 1'b1 || $realtime - clocks_low_since < SETTLE)) begin
+      $display("SCAN FAIL: test_mode or scan_en changed with a clock high or low for under %0.1f ns", SETTLE);
+      failures++;
+    end
+    control_changed_at = $realtime;
+  end
+
   // after the edge of one phase: sample that phase's chains and present their next input bit
   task automatic serve(bit phase, int step, bit unloading);
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -143,8 +170,12 @@ module scan_tb;
       shift_cycle(step, 1'b0);
     shifted = 2 * longest;
 
-    // one capture pulse on the core clock
+    // one capture pulse on the core clock; the rule-breaking case drops scan_en 1 ns after the last edge
+`ifdef BREAK_CLOCK_RULE
+    #(1.0);
+`else
     #(SETTLE);
+`endif
     scan_en = 1'b0;
     #(SETTLE);
     clk = 1'b1;
