@@ -2,7 +2,9 @@ Runs
 ====
 
 Each row is one run that decided something; its record is the file named in the first column. Slack is at SS with
-ideal clocks and estimated wires until a clock tree exists. Figures come from the flow of commit cc1ac18, except the last row (commit 84be6e7).
+ideal clocks and estimated wires until a clock tree exists, and from sign-off's extraction once a level is routed.
+Rows r01 to r03 come from the flow of commit cc1ac18 (the last r03 row from commit 84be6e7), r04 from the flow of
+commit 3c5ba56.
 
 .. list-table::
    :header-rows: 1
@@ -88,3 +90,12 @@ ideal clocks and estimated wires until a clock tree exists. Figures come from th
      - not run
      - not run
      - 63,367 with nodelets
+   * - r04, first full pass
+     - nodelet
+     - sign-off
+     - -36.7
+     - -422
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 5,104

@@ -69,12 +69,13 @@ proc insert_delay {pin_name count} {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set master [[ord::get_db] findMaster $balance_buffer]
-  set base [string map {/ _} $pin_name]
+  set base [string map {/ _ . _} $pin_name]
   $term disconnect
   for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block $master "clock_delay_${base}_$index"]
+    set number [incr ::balance_buffers]
+    set buffer [odb::dbInst_create $block $master "clock_delay_${base}_$number"]
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "clock_delay_net_${base}_$index"]
+    set net [odb::dbNet_create $block "clock_delay_net_${base}_$number"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $buffer setLocation $x $y
@@ -129,6 +130,7 @@ proc mean_offset {corner_offsets} {
 # are then early are delayed in two rounds, since a buffer can be added but is never taken out.
 proc balance_partitions {} {
   global balance_pins balance_tolerance
+  set ::balance_buffers 0
   set buffer_delay 20.0
   set insertions [view_insertions]
 
