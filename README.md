@@ -7,46 +7,59 @@ five 128-bit flits and the instruction runs at its home. A five-port credit-base
 and the chip network, with a shared 25-context overflow queue and a decoder for in-band configuration packets. The
 design has two levels: the `nodelet`, hardened once and placed four times, and the `tile`.
 
-![Placed tile: u_nodelet0 to u_nodelet3 with the switch and overflow queue at the center](runs/tile_place.png)
+![Routed nodelet: register-file row on the north edge, flit queues at the inner (east) edge, cache in the south-west](runs/nodelet_final.png)
 
 The documents are in `doc/` (reStructuredText): the specification, the interface (ports, packets, registers), the
-protocol models, the design-review table and the integration notes.
+protocol models, the design-review table and the integration notes. `runs/` holds the table of runs and a record of
+each run that decided something.
 
 ## Status
 
-**Not signed off.** Both levels are synthesised and placed; clock trees, routing, GDS and the whole sign-off run are
-not built yet, and every check that needs them stands in `signoff/pending`. Nodelet figures come from commit cc1ac18 and
-tile figures from commit 84be6e7 (the last RTL change), unless a row says otherwise.
+**Not signed off.** The nodelet has had its first full pass, from the RTL through scan insertion, clock tree,
+routing and GDS to a whole sign-off run (runs/r04). The tile has been synthesised, placed and given its clock tree on the routed nodelet's views (runs/r05); its routing, GDS, views and sign-off run are not done yet.
+
+RTL freeze: the RTL of commit 84be6e7 is frozen. Later RTL changes need a reason from a report, a review or a
+failing test. Nodelet figures below come from the flow of commit 3c5ba56 (runs/r04); tile figures from the flow of commit 3c5ba56 with the constraint change of runs/r05.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, after placement | 1.111 ns, WNS no worse than -0.056 ns | nodelet +0.055 ns, tile +0.0017 ns (ideal clocks) | runs/r02, runs/r03 |
-| Hold at FF | met after the tree | -19.8 ps nodelet, -20.2 ps tile before any tree | runs/r02, runs/r03 |
-| Contexts per nodelet | one sent and one accepted every 5 cycles | 5.00 cycles (`bench_cycles_per_context`) | `signoff --only bench`, workload run |
+| Core clock, setup at SS | 1.111 ns, 5% OCV, 30 ps uncertainty | nodelet -36.7 ps (42 endpoints), shift -6.1 ps; tile -17.8 ps during repair after the tree (estimated wires) | r04, sign-off |
+| Hold at FF | met | nodelet +3.0 ps; tile not yet repaired | r04, sign-off |
+| Contexts per nodelet | one sent and one accepted every 5 cycles | 5.00 cycles (`bench_cycles_per_context`); the run fails above 5.00 | workload run |
 | Hop latency, end to end | at most 8 edges | 7 (inner 5) | `make hop` |
-| Nodelet cells | about 24,000 (limit file 48,000) | 29,910 synthesised at THREADS 16 | runs/r01, runs/r02 |
-| Top cells | about 10,000 (limit file 20,000) | 18,575 synthesised, 19,954 placed (664 ties) | runs/r03 |
-| Nodelet outline | 1.5:1 at 53% | 148.6 x 99.9 um, 54.4% placed | runs/r02, `make check-floorplan` |
-| Strip | about 7:1, channels at most 10 um | 723.3 x 109.1 um (6.63:1), 8.0 um channels | runs/r03 |
-| SLVT share | at most 32% | 8.4% of the placed nodelet | runs/r02 |
-| Hold buffers | under 8% of cell area | not measured (no hold repair yet) | |
-| Static IR, functional | 3% at 1.25 x peak (0.8% nodelet, 1.6% tile) | not run | |
-| Static IR, shift | same limit at 50% toggle | not run | |
-| Scan | 8 chains a nodelet, 4 in the top, within 2% | not inserted yet | |
-| Mutants | 26 of 30 and 14 of 20 in control | tile 29 of 30 and 18 of 20, nodelet 28 of 30 and 19 of 20 | `signoff --only mutants` (CI) |
-| CI | about 20 minutes | `.ci/run` passed on a clean clone in 26 minutes at 8 threads | commit 5274d3d |
+| Nodelet cells | about 24,000 (limit file 48,000) | 29,896 synthesised at THREADS 16 | r04 |
+| Top cells | about 10,000 (limit file 20,000) | 18,575 synthesised | r03 |
+| Nodelet outline | 1.5:1 at 53% | 148.6 x 99.9 um; 61% after scan, tree and repair | r04 |
+| Strip | about 7:1, channels at most 10 um | 723.3 x 109.1 um (6.63:1), 8.0 um channels | r03 |
+| SLVT share | at most 32% | nodelet 7.96% after the tree | `make measure-slvt` on the tree database |
+| Hold buffers | under 8% of cell area | nodelet 3.1% after the tree | `make measure-hold-buffers` on the tree database |
+| Static IR, functional | 3% at 1.25 x peak (0.8% nodelet, 1.6% tile) | nodelet VDD 1.62%, VSS 1.46% at 105.8 mW | r04, sign-off |
+| Static IR, shift | same limit at 50% toggle | nodelet 0.79% on the tree database; tile not run on a routed grid | `make measure-shift-ir` |
+| Partition skew | 30 ps at each boundary and corner | shift clocks -6 to +10 ps at both corners; core clock -31 to +16 ps at SS and +16 to +45 ps at FF (estimated wires) | tile clock stage |
+| Scan | 8 chains a nodelet, 4 in the top, within 2% | nodelet 8 chains of 713 and 714 (0.14%); top 4 of 1,660 | `make check-chains`, r04 |
+| Scan shift | every chain shifts, captures and unloads | nodelet final netlist passes; tile not run on a final netlist (a stitched test netlist passed) | `make scan-sim` |
+| Mutants | 26 of 30 and 14 of 20 in control | nodelet 30 of 30 and 20 of 20, tile 29 of 30 and 19 of 20 | `signoff --only mutants` (CI) |
+| Coverage | 90% of lines and branches | nodelet 99.7% and 99.8%, tile 99.8% and 99.8% | `signoff --only coverage` (CI) |
+| DRC, LVS, routing | clean | nodelet clean (0 router markers; LVS traced to cell pins, the kit has no deck) | r04, sign-off |
 
 ### Closed
-- Specification, interface and review table; Murphi models of the messages and of the plan's pipeline (`make model`);
-  the pipeline model is not yet rerun for the RTL's six stages.
-- RTL of both levels at full size; the testbench's ten runs pass on it (`signoff --only bench` at both levels).
-- Nodelet and tile through placement within 5% of the period; floorplan check on the placed nodelet.
+- Specification, interface, review table; Murphi models of the messages and of the six-stage pipeline as built
+  (`make model`, 12.5 minutes, every run as expected).
+- RTL of both levels at full size, frozen; the testbench's ten runs pass, with coverage and mutants above their bars.
+- Scan insertion in the flow (SDFH swap at the floorplan, placement-ordered stitching after global placement),
+  the chain check with its phase and lockup rules, and the shift-capture-shift simulation.
+- Nodelet to GDS; sign-off passes placement, macros, grid, routing, DRC, LVS, equivalence, crossings, clocks, power,
+  coverage, mutants and every timing check but setup.
 
 ### Open
-- Clock trees, routing, GDS, views, scan insertion, IR, DRC and LVS at both levels, and the project's own scripts
-  for scan shift, four-state reset, flat timing, SLVT, hold-buffer area, skew and shift-mode IR. Each is a row in
-  `signoff/pending`.
-- The cell counts are over plan at both levels (see the table), with nothing added or cut to move them.
+Each is a row in `signoff/pending` with its figure.
+- Nodelet: setup -36.7 ps (a register-file macro's clock buffer fed from too high in the tree), 39 scan-enable pins
+  over the slew limit (no repair after routing yet), IR drop 1.62% against 0.8% (the M5 and M6 straps alone), and the
+  gate-level runs, which failed on a testbench check before reset and wait for a rerun with the fixed bench.
+- Tile: global and detailed routing, GDS, views and the whole sign-off run; flat timing; the tile's shift-mode IR
+  drop; the scan and reset simulations of its final netlist. After the tree, the core clock's partition offsets
+  differ by up to 64 ps between SS and FF, which no chain of buffers can bring within 30 ps at both corners.
+- The cell counts are over plan at both levels, with nothing added or cut to move them.
 - THREADS is 16, the value in the accepted range nearest the planned size; at 16 threads the five-cycle rate holds
   for load-driven migration only while the memory latency stays under about 50 cycles (an estimate; see the
   specification).
@@ -54,16 +67,18 @@ tile figures from commit 84be6e7 (the last RTL change), unless a row says otherw
 ## Building and testing
 
 Tools the project needs, all used where they are installed: `signoff` (the sign-off command), Yosys with read_slang,
-OpenROAD with OpenSTA, Verilator, KLayout's Python module (`$PYTHON_EXE`), and OpenROAD-flow-scripts' ASAP7 platform
-under `$FLOW_HOME`. `make model` also needs Debian's `rumur` and a C compiler.
+OpenROAD with OpenSTA, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), and
+OpenROAD-flow-scripts' ASAP7 platform under `$FLOW_HOME`. `make model` also needs Debian's `rumur` and a C compiler.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, as `.ci/run` calls them: lint, hop bench, signoff `lock,design,bench,mutants` at both levels, the nodelet through global placement with the floorplan check, signoff `--early` at both levels |
-| `make lint` | Verilator lint of the whole tile |
-| `make hop` | the hop-latency bench of the switch path |
-| `make model` | the Murphi models (outside CI) |
-| `make nodelet-place`, `make tile-place` | each level through placement; a stage reruns when the content of its inputs changes |
-| `make check-floorplan` | floorplan and scan targets on the placed nodelet; `make check-floorplan-fails` shows it failing |
+| `make ci` | the landing checks, as `.ci/run` calls them: lint, hop bench, four-state reset simulation, signoff `lock,design,bench,coverage,mutants` at both levels, the nodelet through global placement with the floorplan and chain checks, signoff `--early` at both levels |
+| `make signoff` | every level from the RTL to GDS and its hand-off views, the whole sign-off run of the nodelet and then the tile (recorded in `runs/signoff.csv`), and the project's own checks |
+| `make views` | the hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, chain definitions |
+| `make nodelet-gds`, `make tile-gds` | each level to GDS; a stage reruns when the content of its inputs changes |
+| `make measure` | SLVT share, hold-buffer area, utilization, partition skew and insertion delay, flat timing in every mode and corner, shift-mode IR drop and the IR maps; `make measure-fails` shows each failing on a bad input |
+| `make check-chains LEVEL=...`, `make scan-sim LEVEL=...` | the chain check and the scan shift simulation of a level; `-fails` targets and `make scan-rule-fails` show them failing |
+| `make xreset`, `make xreset-synth`, `make xreset-final` | the four-state reset simulation on the RTL, the synthesised and the final netlists |
+| `make hop`, `make lint`, `make model` | the hop-latency bench, Verilator lint, the Murphi models |
 
 `build/` holds every result; it may be a link to a folder elsewhere.
