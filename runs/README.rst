@@ -3,8 +3,8 @@ Runs
 
 Each row is one run that decided something; its record is the file named in the first column. Slack is at SS with
 ideal clocks and estimated wires until a clock tree exists, and from sign-off's extraction once a level is routed.
-Rows r01 to r03 come from the flow of commit cc1ac18 (the last r03 row from commit 84be6e7), r04 from the flow of
-commit 3c5ba56.
+Rows r01 to r03 come from the flow of commit cc1ac18 (the last r03 row from commit 84be6e7), r04 and r05 from the flow of
+commit 3c5ba56 (r05 with the constraint change that it records).
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +99,12 @@ commit 3c5ba56.
      - 0
      - 0
      - 5,104
+   * - r05, clock tree on the routed nodelet's views
+     - tile
+     - clock tree
+     - -17.8 (during repair)
+     -
+     -
+     -
+     - not run
+     -

@@ -10,8 +10,9 @@ design has two levels: the `nodelet`, hardened once and placed four times, and t
 ![Routed nodelet: register-file row on the north edge, flit queues at the inner (east) edge, cache in the south-west](runs/nodelet_final.png)
 
 The documents are in `doc/` (reStructuredText): the specification, the interface (ports, packets, registers), the
-protocol models, the design-review table and the integration notes. `runs/` holds the table of runs and a record of
-each run that decided something.
+protocol models, the design-review table and the integration notes. `runs/` holds the table of runs, a record of
+each run that decided something, and the nodelet's drop maps in both modes (`runs/nodelet_ir_func.png` from the
+sign-off run, `runs/nodelet_ir_shift.png` from `make measure-shift-ir`; VDD above VSS).
 
 ## Status
 
@@ -31,10 +32,10 @@ failing test. Nodelet figures below come from the flow of commit 3c5ba56 (runs/r
 | Top cells | about 10,000 (limit file 20,000) | 18,575 synthesised | r03 |
 | Nodelet outline | 1.5:1 at 53% | 148.6 x 99.9 um; 61% after scan, tree and repair | r04 |
 | Strip | about 7:1, channels at most 10 um | 723.3 x 109.1 um (6.63:1), 8.0 um channels | r03 |
-| SLVT share | at most 32% | nodelet 7.96% after the tree | `make measure-slvt` on the tree database |
-| Hold buffers | under 8% of cell area | nodelet 3.1% after the tree | `make measure-hold-buffers` on the tree database |
+| SLVT share | at most 32% | nodelet 8.17% final; top 5.94% after its tree | `make measure-slvt` |
+| Hold buffers | under 8% of cell area | nodelet 2.16% final; the top has no hold repair yet | `make measure-hold-buffers` |
 | Static IR, functional | 3% at 1.25 x peak (0.8% nodelet, 1.6% tile) | nodelet VDD 1.62%, VSS 1.46% at 105.8 mW | r04, sign-off |
-| Static IR, shift | same limit at 50% toggle | nodelet 0.79% on the tree database; tile not run on a routed grid | `make measure-shift-ir` |
+| Static IR, shift | same limit at 50% toggle | nodelet VDD 0.79%, VSS 0.77% at 38.6 mW on the final database; tile not run on a routed grid | `make measure-shift-ir` |
 | Partition skew | 30 ps at each boundary and corner | shift clocks -6 to +10 ps at both corners; core clock -31 to +16 ps at SS and +16 to +45 ps at FF (estimated wires) | tile clock stage |
 | Scan | 8 chains a nodelet, 4 in the top, within 2% | nodelet 8 chains of 713 and 714 (0.14%); top 4 of 1,660 | `make check-chains`, r04 |
 | Scan shift | every chain shifts, captures and unloads | nodelet final netlist passes; tile not run on a final netlist (a stitched test netlist passed) | `make scan-sim` |
