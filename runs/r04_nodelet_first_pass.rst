@@ -2,9 +2,9 @@ Nodelet first full pass
 =======================
 
 The nodelet was taken from the RTL to GDS with ``make nodelet-gds THREADS=8`` and judged by a whole
-``signoff run signoff/nodelet.toml --record`` on the flow of commit 541849b (the run itself started from the
-routed database of the flow of commit 76d4f1d, whose stages up to the finish are unchanged since). Scan insertion,
-the clock tree, global and detailed routing, fill and GDS ran for the first time.
+``signoff run signoff/nodelet.toml --record``. Its stages up to detailed routing ran on the flow of commit 76d4f1d
+and the finish on that of commit 541849b; the later changes to the clock tree script touch the tile alone. Scan
+insertion, the clock tree, global and detailed routing, fill and GDS ran for the first time.
 
 .. list-table:: Stages
    :header-rows: 1
@@ -90,5 +90,11 @@ kit has no deck), equivalence, crossings, clocks, power (105.8 mW) and every tim
             setup_slack_ns=-0.03674 hold_slack_ns=0.002983
 
 The nodelet's views were written from this database and the tile was built on them, so the fixes above (a feed
-from the leaf level for every memory clock buffer, a repair round on the routed database for the scan-enable
-slews and the setup misses, wider straps for the drop) wait for the next pass.
+from the leaf level for every memory clock buffer, wider straps for the drop) wait for the next pass.
+
+A repair round on the routed database was tried as the ECO stage. Read on the flow's own extraction (the kit's
+one set of rules, read into both corners), the database showed the sign-off run's -36.7 ps and +5.3 ps of hold.
+Repair fixed 17 slew misses with 14 buffers, brought setup to +3.4 ps by resizing 23 cells, and hold to +10.1 ps
+with 55 buffers, touching 249 nets, whose wires were destroyed. The detailed route that followed did not keep the
+other nets' wires: it reported 1,075,918 markers at 70% of its first round, and the stage was stopped. The ECO
+stage passes the routed database through unchanged until a route of the touched nets alone works.

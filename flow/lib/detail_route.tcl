@@ -9,8 +9,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 if {![grt::have_routes]} {
   error "the database holds no global route"
 }
-detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
-  -output_drc $out/reports/route_drc.rpt -output_maze $out/reports/route_maze.log -verbose 1 \
+detailed_route -output_drc $out/reports/route_drc.rpt -output_maze $out/reports/route_maze.log -verbose 1 \
   -drc_report_iter_step 5
 check_antennas -report_file $out/reports/route_antennas.rpt
 

@@ -55,8 +55,10 @@ failing test. Nodelet figures below come from the flow of commit 3c5ba56 (runs/r
 ### Open
 Each is a row in `signoff/pending` with its figure.
 - Nodelet: setup -36.7 ps (a register-file macro's clock buffer fed from too high in the tree), 39 scan-enable pins
-  over the slew limit (no repair after routing yet), IR drop 1.62% against 0.8% (the M5 and M6 straps alone), and the
-  gate-level runs, which failed on a testbench check before reset and wait for a rerun with the fixed bench.
+  over the slew limit, IR drop 1.62% against 0.8% (the M5 and M6 straps alone), and the gate-level runs, which
+  failed on a testbench check before reset and wait for a rerun with the fixed bench. A repair round on the routed
+  database cleared the slews and setup on extraction, but its detailed route did not converge, so the ECO stage
+  still passes the database through (runs/r04).
 - Tile: global and detailed routing, GDS, views and the whole sign-off run; flat timing; the tile's shift-mode IR
   drop; the scan and reset simulations of its final netlist. After the tree, the core clock's partition offsets
   differ by up to 64 ps between SS and FF, which no chain of buffers can bring within 30 ps at both corners.
