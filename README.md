@@ -17,10 +17,13 @@ sign-off run, `runs/nodelet_ir_shift.png` from `make measure-shift-ir`; VDD abov
 ## Status
 
 **Not signed off.** The nodelet has had its first full pass, from the RTL through scan insertion, clock tree,
-routing and GDS to a whole sign-off run (runs/r04). The tile has been synthesised, placed and given its clock tree on the routed nodelet's views (runs/r05); its routing, GDS, views and sign-off run are not done yet.
+routing and GDS to a whole sign-off run (runs/r04). The tile has been synthesised, placed and given its clock
+tree on the routed nodelet's views (runs/r05); its routing, GDS, views and sign-off run are not done yet.
 
 RTL freeze: the RTL of commit 84be6e7 is frozen. Later RTL changes need a reason from a report, a review or a
-failing test. Nodelet figures below come from the flow of commit 3c5ba56 (runs/r04); tile figures from the flow of commit 3c5ba56 with the constraint change of runs/r05.
+failing test. Nodelet figures below come from the routed database of runs/r04 (its stages to detailed routing on
+the flow of commit 76d4f1d, the finish on that of commit 541849b); tile figures from the flow of commit 3c5ba56
+with the constraint change of runs/r05 (commit 9ddb587).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,6 +45,7 @@ failing test. Nodelet figures below come from the flow of commit 3c5ba56 (runs/r
 | Mutants | 26 of 30 and 14 of 20 in control | nodelet 30 of 30 and 20 of 20, tile 29 of 30 and 19 of 20 | `signoff --only mutants` (CI) |
 | Coverage | 90% of lines and branches | nodelet 99.7% and 99.8%, tile 99.8% and 99.8% | `signoff --only coverage` (CI) |
 | DRC, LVS, routing | clean | nodelet clean (0 router markers; LVS traced to cell pins, the kit has no deck) | r04, sign-off |
+| CI | within 180 minutes | `.ci/run` passed on a clean clone in 26 minutes at 4 threads, beside other runs | commit a07555c |
 
 ### Closed
 - Specification, interface, review table; Murphi models of the messages and of the six-stage pipeline as built
