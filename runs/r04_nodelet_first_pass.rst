@@ -75,8 +75,8 @@ kit has no deck), equivalence, crossings, clocks, power (105.8 mW) and every tim
      - the M5 and M6 straps alone, at the register-file macros and the tag memory
    * - gate-level runs
      - every run, from every start
-     - the testbench judged ``net_out`` in cycle 0, before reset had acted; the check now waits for reset, and the
-       bench passes on the RTL
+     - the testbench judged ``net_out`` in cycle 0, before reset had acted; the check now waits for reset, and a
+       later ``signoff --only gatesim`` passed every run on the synthesised and final netlists
    * - constant output
      - ``mem_req_tag[4]``
      - specified (16 threads never set the slot field's top bit), now listed with its reason

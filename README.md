@@ -54,13 +54,14 @@ with the constraint change of runs/r05 (commit 9ddb587).
 - Scan insertion in the flow (SDFH swap at the floorplan, placement-ordered stitching after global placement),
   the chain check with its phase and lockup rules, and the shift-capture-shift simulation.
 - Nodelet to GDS; sign-off passes placement, macros, grid, routing, DRC, LVS, equivalence, crossings, clocks, power,
-  coverage, mutants and every timing check but setup.
+  coverage, mutants and every timing check but setup; its gate-level runs pass since the testbench fix.
 
 ### Open
 Each is a row in `signoff/pending` with its figure.
 - Nodelet: setup -36.7 ps (a register-file macro's clock buffer fed from too high in the tree), 39 scan-enable pins
-  over the slew limit, IR drop 1.62% against 0.8% (the M5 and M6 straps alone), and the gate-level runs, which
-  failed on a testbench check before reset and wait for a rerun with the fixed bench. A repair round on the routed
+  over the slew limit, and IR drop 1.62% against 0.8% (the M5 and M6 straps alone). The gate-level runs failed in
+  the whole run on a testbench check made before reset had acted; with the check fixed they pass on the synthesised
+  and final netlists from every start (`signoff --only gatesim`). A repair round on the routed
   database cleared the slews and setup on extraction, but its detailed route did not converge, so the ECO stage
   still passes the database through (runs/r04).
 - Tile: global and detailed routing, GDS, views and the whole sign-off run; flat timing; the tile's shift-mode IR
