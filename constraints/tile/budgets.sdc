@@ -69,8 +69,17 @@ for {set index 0} {$index < 5} {incr index} {
     lappend scan_inputs [get_ports scan_in[$chain]]
     lappend scan_outputs [get_ports scan_out[$chain]]
   }
-  set_input_delay {*}[dict get $reference $clock] -max $scan_delay $scan_inputs
-  set_input_delay {*}[dict get $reference $clock] -min 0 $scan_inputs
+  # The first registers of an odd nodelet's chains lie inside it, so no register of the tile anchors a
+  # mean arrival of scan_clk_odd. Its chains' inputs are launched on its falling edge, half a period from
+  # the rising edge that captures them, as a tester drives a stagger phase; the inputs of the other chains
+  # count from the mean arrival of their shift clock, as the network's do.
+  if {$clock eq "scan_clk_odd"} {
+    set_input_delay -clock $clock -clock_fall -max $scan_delay $scan_inputs
+    set_input_delay -clock $clock -clock_fall -min 0 $scan_inputs
+  } else {
+    set_input_delay {*}[dict get $reference $clock] -max $scan_delay $scan_inputs
+    set_input_delay {*}[dict get $reference $clock] -min 0 $scan_inputs
+  }
   set_output_delay {*}[dict get $reference $clock] -max $scan_delay $scan_outputs
   set_output_delay {*}[dict get $reference $clock] -min 0 $scan_outputs
 }

@@ -6,6 +6,7 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 source flow/$::env(LEVEL)/clock.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # The memories leave the clock net while the tree is built, so that the tree builder does not put them
 # on a macro tree of their own ahead of the registers that feed them.
@@ -28,11 +29,15 @@ puts "memory clock pins held off the tree: [expr {[llength $memory_clocks] / 2}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -repair_clock_nets
 
-# Each memory clock pin gets a large buffer of its own at the pin, fed from the net that feeds the leaf
-# buffer nearest to it, so that it is clocked with the registers around it. A memory's clock pin loads
-# like forty registers: on a leaf net it arrived 150 ps after them, and from a buffer beside the leaf
-# buffer 140 ps after them, through 80 um of wire. No net of the tree feeds more than two memory buffers,
-# since a shared net slowed its other leaves by 60 ps.
+# Each memory clock pin gets a large buffer of its own at the pin, fed from the input net of a leaf
+# buffer near it, so that it is clocked with the registers around it. A memory's clock pin loads like
+# forty registers: on a leaf net it arrived 150 ps after them, and from a buffer beside the leaf buffer
+# 140 ps after them, through 80 um of wire. A leaf buffer drives registers itself; one that drives only
+# clock gates is no leaf, since a memory behind it would be clocked before the gated registers. The
+# nearest leaf buffer can hang high in the tree: a register-file macro fed from a level-3 net was
+# clocked 100 ps before the register that writes it. So of the nearest leaf buffers the one whose input
+# arrives closest to the usual leaf input is taken, at 0.2 ps a micron of distance. No net of the tree
+# feeds more than two memory buffers, since a shared net slowed its other leaves by 60 ps.
 proc leaf_buffers {root} {
   set found {}
   set pending [list $root]
@@ -50,41 +55,77 @@ proc leaf_buffers {root} {
       set output [[$inst findITerm Y] getNet]
       set leaf 0
       foreach load [$output getITerms] {
-        if {![$load isOutputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} {
+        set master [[$load getInst] getMaster]
+        if {![$load isOutputSignal] && ![string match BUF* [$master getName]] &&
+            ![string match ICG* [$master getName]]} {
           set leaf 1
         }
       }
       if {$leaf} {
         lappend found $inst
-      } else {
-        lappend pending $output
       }
+      lappend pending $output
     }
   }
   return $found
 }
 
+# the slow corner's arrival of the core clock at a pin, in ps
+proc clock_input_arrival {pin_name} {
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
+  if {![dict exists $arrivals clk slow]} {
+    error "no arrival of clk at $pin_name"
+  }
+  return [expr {[dict get $arrivals clk slow] * 1e12}]
+}
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
 set memory_buffer [[ord::get_db] findMaster $memory_clock_buffer]
 set feeds {}
 set index 0
+set leaves_of {}
 foreach {term net} $memory_clocks {
+  if {![dict exists $leaves_of [$net getName]]} {
+    set leaves {}
+    foreach buffer [leaf_buffers $net] {
+      lappend leaves [list $buffer [clock_input_arrival [$buffer getName]/A]]
+    }
+    if {![llength $leaves]} {
+      error "the tree of [$net getName] has no leaf buffer"
+    }
+    dict set leaves_of [$net getName] $leaves
+  }
+  set leaves [dict get $leaves_of [$net getName]]
+  set usual [lindex [lsort -real [lmap leaf $leaves {lindex $leaf 1}]] [expr {[llength $leaves] / 2}]]
   set box [$term getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set ranked {}
-  foreach buffer [leaf_buffers $net] {
+  foreach leaf $leaves {
+    lassign $leaf buffer arrival
     lassign [$buffer getLocation] buffer_x buffer_y
-    lappend ranked [list [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}] [[$buffer findITerm A] getNet] \
-      $buffer_x $buffer_y]
+    set distance [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double($dbu)}]
+    lappend ranked [list $distance [[$buffer findITerm A] getNet] $arrival]
   }
-  set feed $net
-  foreach item [lsort -integer -index 0 $ranked] {
-    lassign $item distance candidate candidate_x candidate_y
-    if {![dict exists $feeds $candidate] || [dict get $feeds $candidate] < 2} {
-      set feed $candidate
-      break
+  set best ""
+  foreach item [lrange [lsort -real -index 0 $ranked] 0 7] {
+    lassign $item distance candidate arrival
+    if {[dict exists $feeds $candidate] && [dict get $feeds $candidate] >= 2} {
+      continue
+    }
+    set score [expr {abs($arrival - $usual) + 0.2 * $distance}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $candidate $arrival $distance]
     }
   }
+  if {$best eq ""} {
+    error "no free leaf input near [[$term getInst] getName]"
+  }
+  lassign $best score feed arrival distance
   dict incr feeds $feed
   set buffer [odb::dbInst_create $block $memory_buffer "clock_memory_$index"]
   set leaf [odb::dbNet_create $block "clock_memory_net_$index"]
@@ -94,7 +135,8 @@ foreach {term net} $memory_clocks {
   $term connect $leaf
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts "[[$term getInst] getName]/[[$term getMTerm] getName]: clocked from [$feed getName]"
+  puts [format "%s/%s: clocked from %s, %.1f ps at its input against a usual %.1f, %.0f um away" \
+    [[$term getInst] getName] [[$term getMTerm] getName] [$feed getName] $arrival $usual $distance]
   incr index
 }
 
@@ -104,6 +146,15 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
+
+# each memory clock pin against the mean of the registers, at the slow corner
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk slow]
+foreach {term net} $memory_clocks {
+  set name [[$term getInst] getName]/[[$term getMTerm] getName]
+  puts [format "memory clock %s: %.1f ps, registers' mean %.1f ps" $name [clock_input_arrival $name] \
+    $register_mean]
+}
 
 if {[info exists balance_pins]} {
   save_stage 6_cts_tree

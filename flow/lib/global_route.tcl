@@ -15,9 +15,10 @@ set_global_routing_layer_adjustment M2 0.35
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion.rpt -verbose
 
-# repair on the routed estimate
+# Repair on the routed estimate. The first routed nodelet kept 39 scan-enable pins at 0.41 ns against
+# 0.32 after repair at a margin of 20%, so the margin is 40%.
 estimate_parasitics -global_routing
-repair_design -slew_margin 20
+repair_design -slew_margin 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_design.rpt

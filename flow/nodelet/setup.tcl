@@ -23,10 +23,14 @@ set scan_exclude {}
 set scan_band 2.16
 
 # power grid, shared with the pin placement so that no pin lands on a strap
+# (M5 at 2.7 um, since at 5.4 the rows farthest from an M6 strap were fed by few M5 straps)
 set straps {
-  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  M5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
   M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 }
+# Over each memory the M5 straps stand at 1.08 um. A register-file macro is 8.4 um wide, so at the core's
+# pitch only one or two straps crossed its M4 supply bars; the first pass dropped 11.4 mV (1.62%) there.
+set macro_straps {M5 {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}}
 
 # routing
 set min_layer M2
