@@ -34,7 +34,10 @@ partition's root are plain gates. A capture is a counted burst of ``clk`` pulses
      - top
      - ``scan_clk_even``
 
-No chain crosses a stagger phase. The scan flops have only an inverting output, so the polarity of each chain's
+No chain crosses a stagger phase. The inputs of the chains on ``scan_clk_odd`` are timed from that clock's falling
+edge, as a tester drives a stagger phase half a period before the edge that shifts it: the first register of each
+such chain lies inside an odd nodelet, about 0.9 ns behind the clock port at SS, and no register of the tile runs on that
+clock to anchor a mean arrival. The other scan ports count from their shift clock's mean arrival. The scan flops have only an inverting output, so the polarity of each chain's
 output depends on its length; the chain definitions delivered with the block give both.
 
 Reset

@@ -748,8 +748,11 @@ selects the shift clock when ``test_mode`` and ``scan_en`` are both 1. The tile'
 
 Each level's tree is built from the output of its ``clock_mux`` with large buffers (``BUFx4`` to ``BUFx12``) and
 estimated on M5. The memories are held off the tree while it is built, because the tree builder would give them a
-tree of their own. Each memory clock pin then gets a ``BUFx12`` of its own at the pin, fed from the net that feeds
-the nearest leaf buffer, so that the memory is clocked close to the registers around it. At the tile, the nodelets'
+tree of their own. Each memory clock pin then gets a ``BUFx12`` of its own at the pin, fed from the input net of a
+leaf buffer near it (one that drives registers itself, not only clock gates), so that the memory is clocked close
+to the registers around it. Of the eight nearest leaf buffers, the one whose input arrives closest to the median
+leaf input is taken, counting 0.2 ps a micron of distance: the nearest one can hang high in the tree, and a
+register-file macro fed so in the first pass was clocked 100 ps before the register that writes it. At the tile, the nodelets'
 clock pins and the top's registers are brought together by chains of buffers: each nodelet pin is compared by its
 arrival plus the insertion delay that the nodelet's view gives with the mean arrival at the top's registers, and a
 chain goes ahead of every nodelet pin that is early, or ahead of the top's ``clock_mux`` when the nodelets are late.
@@ -863,6 +866,10 @@ Budgets
      - inside the nodelet, between each port and its register: 431 ps on the memory channel (a cycle less the
        tile's 450 ps, 200 ps of top wiring and the uncertainty), 400 ps on link and control ports, half the
        shift period on scan ports; the rest of the period lies outside
+   * - tile scan ports
+     - half the shift period, on the chain's own shift clock; the inputs of the chains on ``scan_clk_even`` and
+       every scan output count from the mean clock arrival, the inputs of the chains on ``scan_clk_odd`` from
+       that clock's falling edge, since no tile register runs on it
    * - skew between partitions
      - 30 ps at each boundary and corner, kept by the tile's tree
    * - hold inside a nodelet
@@ -962,6 +969,10 @@ the north pins.
 
 Power
 -----
+
+A nodelet's grid is M1 and M2 rails, M5 straps every 2.7 um and M6 straps every 5.4 um, which are its supply
+pins. Over each memory, M5 straps stand every 1.08 um and meet the memory's M4 supply bars and the M6 straps: a
+register-file macro is 8.4 um wide, so at the core's pitch only one or two straps would cross its bars.
 
 Bumps stand on a 50 um pitch over the whole strip, VDD and VSS alternating, which is 14 columns in 2 rows over
 about 700 x 102 um. The M9 and M8 mesh spreads their current over the strip, and vertical M7 stripes carry it down
