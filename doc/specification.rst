@@ -750,7 +750,7 @@ Each level's tree is built from the output of its ``clock_mux`` with large buffe
 estimated on M5. The memories are held off the tree while it is built, because the tree builder would give them a
 tree of their own. Each memory clock pin then gets a ``BUFx12`` of its own at the pin, fed from the input net of a
 leaf buffer near it (one that drives registers itself, not only clock gates), so that the memory is clocked close
-to the registers around it. Of the eight nearest leaf buffers, the one whose input arrives closest to the median
+to the registers around it. Of the eight nearest leaf inputs with room, the one whose input arrives closest to the median
 leaf input is taken, counting 0.2 ps a micron of distance: the nearest one can hang high in the tree, and a
 register-file macro fed so in the first pass was clocked 100 ps before the register that writes it. At the tile, the nodelets'
 clock pins and the top's registers are brought together by chains of buffers: each nodelet pin is compared by its

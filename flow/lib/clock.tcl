@@ -112,10 +112,15 @@ foreach {term net} $memory_clocks {
     lappend ranked [list $distance [[$buffer findITerm A] getNet] $arrival]
   }
   set best ""
-  foreach item [lrange [lsort -real -index 0 $ranked] 0 7] {
+  set considered {}
+  foreach item [lsort -real -index 0 $ranked] {
     lassign $item distance candidate arrival
-    if {[dict exists $feeds $candidate] && [dict get $feeds $candidate] >= 2} {
+    if {[dict exists $feeds $candidate] && [dict get $feeds $candidate] >= 2 || $candidate in $considered} {
       continue
+    }
+    lappend considered $candidate
+    if {[llength $considered] > 8} {
+      break
     }
     set score [expr {abs($arrival - $usual) + 0.2 * $distance}]
     if {$best eq "" || $score < [lindex $best 0]} {
@@ -148,12 +153,18 @@ estimate_parasitics -placement
 detailed_placement
 
 # each memory clock pin against the mean of the registers, at the slow corner
+proc report_memory_clocks {memory_clocks} {
+  set register_mean [mean_clock_arrival clk slow]
+  foreach {term net} $memory_clocks {
+    set pin_name [[$term getInst] getName]/[[$term getMTerm] getName]
+    set arrival [clock_input_arrival $pin_name]
+    puts [format "memory clock %s: %.1f ps, registers' mean %.1f ps" $pin_name $arrival $register_mean]
+  }
+}
 estimate_parasitics -placement
-set register_mean [mean_clock_arrival clk slow]
-foreach {term net} $memory_clocks {
-  set name [[$term getInst] getName]/[[$term getMTerm] getName]
-  puts [format "memory clock %s: %.1f ps, registers' mean %.1f ps" $name [clock_input_arrival $name] \
-    $register_mean]
+if {[catch {report_memory_clocks $memory_clocks} message]} {
+  puts $::errorInfo
+  error $message
 }
 
 if {[info exists balance_pins]} {
