@@ -29,7 +29,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name nodelets -voltage_domains CORE -macro -cells nodelet
 add_pdn_connect -grid nodelets -layers {M6 M7} -cut_pitch 0.078
 
-# overflow macros: via stacks from their M4 supply bars to the M7 straps that cross them
+# Overflow macros: M5 straps every 1.08 um meet their M4 supply bars, M6 straps every 2.16 um join those
+# to the M7 straps. An overflow macro is 8.4 um wide, so one or two M7 straps cross it; with via stacks
+# from its bars to those alone, a nodelet's register-file macro of that width dropped 11.4 mV at 1.5 mW.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid memories -layers {M4 M7}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.513
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
