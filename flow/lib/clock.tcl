@@ -10,7 +10,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # The memories leave the clock net while the tree is built, so that the tree builder does not put them
 # on a macro tree of their own ahead of the registers that feed them.
-set memory_clocks {}
+# (the tile's constraints name their memory channels' clocks memory_clocks, so this list has its own name)
+set memory_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $kit_macros} {
     continue
@@ -18,13 +19,13 @@ foreach inst [$block getInsts] {
   foreach term [$inst getITerms] {
     if {[[$term getMTerm] getSigType] eq "CLOCK" || [[$term getMTerm] getName] eq "clk"} {
       if {[$term getNet] ne "NULL"} {
-        lappend memory_clocks $term [$term getNet]
+        lappend memory_clock_pins $term [$term getNet]
         $term disconnect
       }
     }
   }
 }
-puts "memory clock pins held off the tree: [expr {[llength $memory_clocks] / 2}]"
+puts "memory clock pins held off the tree: [expr {[llength $memory_clock_pins] / 2}]"
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -repair_clock_nets
@@ -88,7 +89,7 @@ set memory_buffer [[ord::get_db] findMaster $memory_clock_buffer]
 set feeds {}
 set index 0
 set leaves_of {}
-foreach {term net} $memory_clocks {
+foreach {term net} $memory_clock_pins {
   if {![dict exists $leaves_of [$net getName]]} {
     set leaves {}
     foreach buffer [leaf_buffers $net] {
@@ -153,16 +154,16 @@ estimate_parasitics -placement
 detailed_placement
 
 # each memory clock pin against the mean of the registers, at the slow corner
-proc report_memory_clocks {memory_clocks} {
+proc report_memory_clock_pins {memory_clock_pins} {
   set register_mean [mean_clock_arrival clk slow]
-  foreach {term net} $memory_clocks {
+  foreach {term net} $memory_clock_pins {
     set pin_name [[$term getInst] getName]/[[$term getMTerm] getName]
     set arrival [clock_input_arrival $pin_name]
     puts [format "memory clock %s: %.1f ps, registers' mean %.1f ps" $pin_name $arrival $register_mean]
   }
 }
 estimate_parasitics -placement
-if {[catch {report_memory_clocks $memory_clocks} message]} {
+if {[catch {report_memory_clock_pins $memory_clock_pins} message]} {
   puts $::errorInfo
   error $message
 }
