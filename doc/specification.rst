@@ -765,8 +765,8 @@ project's scan simulation runs shift, capture and shift under this rule.
 
 The flow's constraints leave ``test_mode`` and ``scan_en`` free, so that shift paths behind clock gates are timed
 and get hold repair. Only the sign-off mode files set them by case analysis. Because the test controls change only
-under the clock switching rule, the tile's flow does not time their setup, and the nodelet gives them 250 ps
-outside (the tile's 111 ps and the south band's wire). In shift the offset of the two shift
+under the clock switching rule, neither level's flow times their setup; the nodelet's budgets still give them
+250 ps outside (the tile's 111 ps and the south band's wire), which bounds their hold. In shift the offset of the two shift
 clocks gives every path between partitions of different phase half a period for setup and half a period for hold.
 
 
