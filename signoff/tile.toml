@@ -1,5 +1,7 @@
 include = "signoff/tile.limits.toml"
 design = "designs/tile.json"
+# the tile reads four nodelets flat, about 140,000 cells: every tool gets three times its usual time
+patience = 3
 
 # the routed nodelet's views; CI's early run points this at views of the placed nodelet
 [vars]
