@@ -178,7 +178,7 @@ estimate_parasitics -placement
 report_clock_skew
 repair_design -slew_margin 30
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15
+repair_hold
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -35,7 +35,7 @@ proc eco_repair_round {} {
   global_route -start_incremental
   repair_design -slew_margin 10
   repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

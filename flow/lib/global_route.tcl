@@ -25,7 +25,7 @@ global_route -end_incremental -congestion_report_file $out/reports/congestion_re
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15
+repair_hold
 # Timing repair takes buffers out and sizes cells down without regard to slew: on the nodelet it left 121
 # pins at up to 594 ps against 320 (a BUFx2 driving 50 fF across 60 um), so slews are repaired again.
 repair_design -slew_margin 40

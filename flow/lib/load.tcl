@@ -58,3 +58,14 @@ proc save_stage {name} {
   write_db $out/$name.odb.tmp
   file rename -force $out/$name.odb.tmp $out/$name.odb
 }
+
+# Hold repair. A level may free delay cells, which the kit's usual cells bar, and allow more buffers than
+# the 15% of its instances that serve by default.
+proc repair_hold {} {
+  global hold_margin hold_delay_cells hold_buffer_percent
+  if {[info exists hold_delay_cells]} {
+    unset_dont_use [get_lib_cells $hold_delay_cells]
+  }
+  set percent [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 15}]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $percent
+}

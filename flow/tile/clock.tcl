@@ -8,8 +8,13 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 # delay that their views give, which holds the skew at each partition boundary.
 set clock_balance_macros 0
 
-# hold repair keeps a margin for routing
+# Hold repair keeps a margin for routing. The top's tree is 650 ps deep at SS, and the 5% early and late
+# derates on its branches below the point where two registers' clocks part cost up to 60 ps of hold
+# between neighbours: after the tree 4,598 endpoints missed hold by up to 96 ps, and 3,757 buffers, the
+# default limit, did not mend them. The kit's delay cells give more delay for their area.
 set hold_margin 5
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
+set hold_buffer_percent 40
 
 # partition balancing, after the tree is built
 set balance_buffer BUFx2_ASAP7_75t_R
