@@ -34,7 +34,8 @@ proc eco_repair_round {} {
   }
   global_route -start_incremental
   repair_design -slew_margin 10
-  repair_timing -setup -repair_tns 100
+  # the new route moves slack by some 7 ps either way, so repair aims 10 ps above zero
+  repair_timing -setup -setup_margin 10 -repair_tns 100
   repair_hold
   set locked {}
   foreach inst [$block getInsts] {
