@@ -4,7 +4,7 @@ Runs
 Each row is one run that decided something; its record is the file named in the first column. Slack is at SS with
 ideal clocks and estimated wires until a clock tree exists, and from sign-off's extraction once a level is routed.
 Rows r01 to r03 come from the flow of commit cc1ac18 (the last r03 row from commit 84be6e7), r04 and r05 from the flow of
-commit 3c5ba56 (r05 with the constraint change that it records).
+commit 3c5ba56 (r05 with the constraint change that it records), r06 from the flow of commit 08ce8d1.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +108,12 @@ commit 3c5ba56 (r05 with the constraint change that it records).
      -
      - not run
      -
+   * - r06, second pass
+     - nodelet
+     - sign-off
+     - -17.5
+     - -115
+     - +1.9 (FF)
+     - 0
+     - 0
+     - 5,116
