@@ -4,7 +4,8 @@ Runs
 Each row is one run that decided something; its record is the file named in the first column. Slack is at SS with
 ideal clocks and estimated wires until a clock tree exists, and from sign-off's extraction once a level is routed.
 Rows r01 to r03 come from the flow of commit cc1ac18 (the last r03 row from commit 84be6e7), r04 and r05 from the flow of
-commit 3c5ba56 (r05 with the constraint change that it records), r06 from the flow of commit 08ce8d1.
+commit 3c5ba56 (r05 with the constraint change that it records), r06 from the flow of commit 08ce8d1 (its change order with the ECO stage of commit a1c0ded), r07 from that of commit
+b42fd45 and the tie change of commit 3736b22.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +114,43 @@ commit 3c5ba56 (r05 with the constraint change that it records), r06 from the fl
      - sign-off
      - -17.5
      - -115
-     - +1.9 (FF)
+     - +1.9
      - 0
      - 0
      - 5,116
+   * - r06, change order
+     - nodelet
+     - sign-off
+     - -0.03 (shift)
+     - -0.03
+     - +7.5
+     - 0
+     - 0
+     - 5,125
+   * - r07, hold repair with delay cells
+     - tile
+     - clock tree
+     - +0.2
+     - 0
+     - -4.2
+     -
+     - not run
+     -
+   * - r07, first global route
+     - tile
+     - global route (stopped)
+     -
+     -
+     -
+     - 51,627
+     - not run
+     -
+   * - r07, one tie cell an edge
+     - tile
+     - global route of the placed tile
+     -
+     -
+     -
+     - 0
+     - not run
+     -

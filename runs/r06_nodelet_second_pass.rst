@@ -74,3 +74,52 @@ which are now removed. Setup stays open:
 The worst setup path is logic, not clocking: the launching register and the macro are clocked 353 and 316 ps
 after the clock port at the two ends of a 1.03 ns path of 14 cells, whose weakest stages are placement buffers
 (``BUFx2``) and an ``OAI21x1`` driving 13.5 fF in 159 ps.
+
+Change order: one repair round on the routed database
+-----------------------------------------------------
+
+The ECO stage then ran the nodelet's change order (``flow/nodelet/eco.tcl``: ``eco_repair_round``) on the routed
+database of this pass, with the stage scripts of commit a1c0ded run in the same build folder (``flow/lib/eco.tcl``
+then ``flow/lib/finish.tcl`` and ``flow/lib/gds.py``, at 8 threads). Read on its own extraction, the database
+showed the sign-off run's -17.5 ps of setup and +1.9 ps of hold exactly. Repair swapped 16 cells to a faster
+threshold and mended 118 hold endpoints (setup +11.2 ps and hold +10.0 ps on the extraction and the estimates of
+the new nets). Every signal wire was then taken off and the design routed again along the updated global route:
+0 violations after 6 rounds, about 50 minutes. A whole sign-off run of the result:
+
+.. code-block:: text
+
+   OPEN  slack: setup/shift/SS: -3.3e-05 ns, cfg_addr[1] to spill_base[0]$_SDFFE_PP0P_/D; 1 of 12963 endpoints
+         miss, by 3.3e-05 ns in all
+   PASS  ir: drop/VSS 0.48771 % (at most 0.8), 3.41 mV at clock_memory_19; drop/VDD 0.45529 %, 3.19 mV at
+         u_icache.u_tags.u_macro
+   figures: cell_area_um2=5124.9 wire_length_um=3.59e+05 power_mw=105.88 setup_slack_ns=-3.3e-05
+            hold_slack_ns=0.007496
+
+Setup in the functional and capture modes and hold in every mode are met. The one miss left is a port path in
+shift, from ``cfg_addr[1]`` at the shift budget, by 0.033 ps. Every other check passed; ``electrical`` and ``ir``
+failed in that run only on their pending rows, which this checkout still held and which are removed.
+
+Own measurements on this database (``scripts/slvt_share.tcl``, ``hold_buffer_area.tcl``, ``utilization.tcl``,
+``shift_ir.tcl`` on the nodelet's views of it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Nodelet
+     - Limit
+   * - SLVT share of cells
+     - 8.02% (2,799 of 34,893)
+     - 32%
+   * - hold buffers, share of cell area
+     - 2.37% (1,668 buffers, 121.6 um2)
+     - 8%
+   * - utilization
+     - 61.3%
+     - (53% at the start)
+   * - shift IR at 50% flop toggle, 38.6 mW
+     - VDD 0.24%, VSS 0.22%
+     - 0.8%
+
+``runs/nodelet_final.png``, ``runs/nodelet_ir_func.png`` (the sign-off run's drop) and
+``runs/nodelet_ir_shift.png`` are drawn from this database.

@@ -7,44 +7,51 @@ five 128-bit flits and the instruction runs at its home. A five-port credit-base
 and the chip network, with a shared 25-context overflow queue and a decoder for in-band configuration packets. The
 design has two levels: the `nodelet`, hardened once and placed four times, and the `tile`.
 
-![Routed nodelet: register-file row on the north edge, flit queues at the inner (east) edge, cache in the south-west](runs/nodelet_final.png)
+![Routed nodelet of runs/r06: register-file row on the north edge, flit queues at the inner (east) edge, cache in the south-west](runs/nodelet_final.png)
 
 The documents are in `doc/` (reStructuredText): the specification, the interface (ports, packets, registers), the
 protocol models, the design-review table and the integration notes. `runs/` holds the table of runs, a record of
 each run that decided something, and the nodelet's drop maps in both modes (`runs/nodelet_ir_func.png` from the
-sign-off run, `runs/nodelet_ir_shift.png` from `make measure-shift-ir`; VDD above VSS).
+sign-off run of runs/r06, `runs/nodelet_ir_shift.png` from `scripts/shift_ir.tcl` on the same database; VDD above VSS).
 
 ## Status
 
-**Not signed off.** The nodelet has had its first full pass, from the RTL through scan insertion, clock tree,
-routing and GDS to a whole sign-off run (runs/r04). The tile has been synthesised, placed and given its clock
-tree on the routed nodelet's views (runs/r05); its routing, GDS, views and sign-off run are not done yet.
+**Not signed off.** The nodelet has had its second full pass and a change order (runs/r06): its whole sign-off
+run misses one item, setup in shift at SS by 0.033 ps on one port path, and passes every other check, IR drop
+and slews included. The tile has its clock tree with hold repair (runs/r07). Its first global route did not
+converge; the cause (one tie cell a pin for the outer nodelets' unused relay inputs, whose nets crossed the inner
+nodelets) is fixed, and a global route of the placed tile with the fix has no overflow. The tile has no detailed
+route, GDS, views or sign-off run yet.
 
 RTL freeze: the RTL of commit 84be6e7 is frozen. Later RTL changes need a reason from a report, a review or a
-failing test. Nodelet figures below come from the routed database of runs/r04 (its stages to detailed routing on
-the flow of commit 76d4f1d, the finish on that of commit 541849b); tile figures from the flow of commit 3c5ba56
-with the constraint change of runs/r05 (commit 9ddb587).
+failing test; none has been made since. Nodelet figures below come from the database of runs/r06 after its change
+order (stages to detailed routing on the flow of commit 08ce8d1, the ECO, finish and GDS stages on that of commit
+a1c0ded); its own measurements from the same database. Tile figures come from runs/r07 (flow of commit b42fd45,
+the tie change of commit 3736b22); the top's SLVT share and utilization from its placement on commit 3736b22.
+Later commits change the nodelet's flow only by moving hold repair into a procedure with the same settings and by
+the tie change, which touches only hardened partitions' pins, so a rebuild of the nodelet is expected to repeat
+these figures but has not been run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, 5% OCV, 30 ps uncertainty | nodelet -36.7 ps (42 endpoints), shift -6.1 ps; tile -17.8 ps during repair after the tree (estimated wires) | r04, sign-off |
-| Hold at FF | met | nodelet +3.0 ps; tile not yet repaired | r04, sign-off |
+| Core clock, setup at SS | 1.111 ns, 5% OCV, 30 ps uncertainty | nodelet met in func and capture, -0.033 ps in shift (1 endpoint, a port path); tile +0.2 ps after its tree (estimated wires) | r06, sign-off; r07 |
+| Hold | met at every corner | nodelet +7.5 ps; tile -4.2 ps after its tree (estimated wires, 2,450 hold buffers) | r06, sign-off; r07 |
 | Contexts per nodelet | one sent and one accepted every 5 cycles | 5.00 cycles (`bench_cycles_per_context`); the run fails above 5.00 | workload run |
 | Hop latency, end to end | at most 8 edges | 7 (inner 5) | `make hop` |
-| Nodelet cells | about 24,000 (limit file 48,000) | 29,896 synthesised at THREADS 16 | r04 |
+| Nodelet cells | about 24,000 (limit file 48,000) | 29,896 synthesised at THREADS 16 | r06 |
 | Top cells | about 10,000 (limit file 20,000) | 18,575 synthesised | r03 |
-| Nodelet outline | 1.5:1 at 53% | 148.6 x 99.9 um; 61% after scan, tree and repair | r04 |
+| Nodelet outline | 1.5:1 at 53% | 148.6 x 99.9 um; 61.3% after scan, tree and repair | r06 |
 | Strip | about 7:1, channels at most 10 um | 723.3 x 109.1 um (6.63:1), 8.0 um channels | r03 |
-| SLVT share | at most 32% | nodelet 8.17% final; top 5.94% after its tree | `make measure-slvt` |
-| Hold buffers | under 8% of cell area | nodelet 2.16% final; the top has no hold repair yet | `make measure-hold-buffers` |
-| Static IR, functional | 3% at 1.25 x peak (0.8% nodelet, 1.6% tile) | nodelet VDD 1.62%, VSS 1.46% at 105.8 mW | r04, sign-off |
-| Static IR, shift | same limit at 50% toggle | nodelet VDD 0.79%, VSS 0.77% at 38.6 mW on the final database; tile not run on a routed grid | `make measure-shift-ir` |
-| Partition skew | 30 ps at each boundary and corner | shift clocks -6 to +10 ps at both corners; core clock -31 to +16 ps at SS and +16 to +45 ps at FF (estimated wires) | tile clock stage |
+| SLVT share | at most 32% | nodelet 8.02% final; top 6.50% placed; tile 7.82% | `scripts/slvt_share.tcl` |
+| Hold buffers | under 8% of cell area | nodelet 2.37% final; the top's 2,450 hold buffers of r07 are not in a saved database | `scripts/hold_buffer_area.tcl` |
+| Static IR, functional | 3% at 1.25 x peak (0.8% nodelet, 1.6% tile) | nodelet VDD 0.46%, VSS 0.49% at 105.9 mW; tile not run | r06, sign-off |
+| Static IR, shift | same limit at 50% toggle | nodelet VDD 0.24%, VSS 0.22% at 38.6 mW; tile not run on a routed grid | r06, `scripts/shift_ir.tcl` |
+| Partition skew | 30 ps at each boundary and corner | shift clocks within 9 ps at both corners; core clock -32 to +14 ps at SS and +15 to +43 ps at FF (estimated wires) | r07, tile clock stage |
 | Scan | 8 chains a nodelet, 4 in the top, within 2% | nodelet 8 chains of 713 and 714 (0.14%); top 4 of 1,660 | `make check-chains`, r04 |
-| Scan shift | every chain shifts, captures and unloads | nodelet final netlist passes; tile not run on a final netlist (a stitched test netlist passed) | `make scan-sim` |
+| Scan shift | every chain shifts, captures and unloads | nodelet final netlist of r04 passes (the r06 netlist: see below); tile not run on a final netlist | `make scan-sim` |
 | Mutants | 26 of 30 and 14 of 20 in control | nodelet 30 of 30 and 20 of 20, tile 29 of 30 and 19 of 20 | `signoff --only mutants` (CI) |
 | Coverage | 90% of lines and branches | nodelet 99.7% and 99.8%, tile 99.8% and 99.8% | `signoff --only coverage` (CI) |
-| DRC, LVS, routing | clean | nodelet clean (0 router markers; LVS traced to cell pins, the kit has no deck) | r04, sign-off |
+| DRC, LVS, routing | clean | nodelet clean (0 router markers; LVS traced to cell pins, the kit has no deck) | r06, sign-off |
 | CI | within 180 minutes | `.ci/run` passed on a clean clone in 26 minutes at 4 threads, beside other runs | commit a07555c |
 
 ### Closed
@@ -53,20 +60,19 @@ with the constraint change of runs/r05 (commit 9ddb587).
 - RTL of both levels at full size, frozen; the testbench's ten runs pass, with coverage and mutants above their bars.
 - Scan insertion in the flow (SDFH swap at the floorplan, placement-ordered stitching after global placement),
   the chain check with its phase and lockup rules, and the shift-capture-shift simulation.
-- Nodelet to GDS; sign-off passes placement, macros, grid, routing, DRC, LVS, equivalence, crossings, clocks, power,
-  coverage, mutants and every timing check but setup; its gate-level runs pass since the testbench fix.
+- Nodelet to GDS with a change order; its sign-off run passes placement, macros, grid, routing, DRC, LVS,
+  equivalence, crossings, clocks, electrical, power, IR drop, gate-level runs, coverage, mutants and every timing
+  item but one (runs/r06).
+- The ECO stage: one repair round on the routed database's own extraction, with the whole design routed again
+  along the updated global route (a route of the touched nets alone had not converged).
 
 ### Open
 Each is a row in `signoff/pending` with its figure.
-- Nodelet: setup -36.7 ps (a register-file macro's clock buffer fed from too high in the tree), 39 scan-enable pins
-  over the slew limit, and IR drop 1.62% against 0.8% (the M5 and M6 straps alone). The gate-level runs failed in
-  the whole run on a testbench check made before reset had acted; with the check fixed they pass on the synthesised
-  and final netlists from every start (`signoff --only gatesim`). A repair round on the routed
-  database cleared the slews and setup on extraction, but its detailed route did not converge, so the ECO stage
-  still passes the database through (runs/r04).
-- Tile: global and detailed routing, GDS, views and the whole sign-off run; flat timing; the tile's shift-mode IR
-  drop; the scan and reset simulations of its final netlist. After the tree, the core clock's partition offsets
-  differ by up to 64 ps between SS and FF, which no chain of buffers can bring within 30 ps at both corners.
+- Nodelet: setup in shift at SS, -0.033 ps on one port path (`cfg_addr[1]` to `spill_base[0]`).
+- Tile: detailed routing, GDS, views and the whole sign-off run; flat timing; the tile's shift-mode IR drop; the
+  scan and reset simulations of its final netlist. A run on the views of the r06 nodelet was started and had not
+  passed its clock tree stage. After the tree, the core clock's partition offsets differ by up to 64 ps between SS
+  and FF, which no chain of buffers can bring within 30 ps at both corners.
 - The cell counts are over plan at both levels, with nothing added or cut to move them.
 - THREADS is 16, the value in the accepted range nearest the planned size; at 16 threads the five-cycle rate holds
   for load-driven migration only while the memory latency stays under about 50 cycles (an estimate; see the
