@@ -123,3 +123,8 @@ Own measurements on this database (``scripts/slvt_share.tcl``, ``hold_buffer_are
 
 ``runs/nodelet_final.png``, ``runs/nodelet_ir_func.png`` (the sign-off run's drop) and
 ``runs/nodelet_ir_shift.png`` are drawn from this database.
+
+The shift-capture-shift simulation (``make scan-sim LEVEL=nodelet``) of this database's netlist fails: all eight
+chains shift intact and every chain's capture changes bits, but chain 7 unloads 128 unknown bits after the capture
+(chains 0 to 6 unload none). The r04 netlist passed the same bench. The cause is not yet found; the miss stands in
+``signoff/pending`` (scan_shift_simulation).

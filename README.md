@@ -48,7 +48,7 @@ these figures but has not been run.
 | Static IR, shift | same limit at 50% toggle | nodelet VDD 0.24%, VSS 0.22% at 38.6 mW; tile not run on a routed grid | r06, `scripts/shift_ir.tcl` |
 | Partition skew | 30 ps at each boundary and corner | shift clocks within 9 ps at both corners; core clock -32 to +14 ps at SS and +15 to +43 ps at FF (estimated wires) | r07, tile clock stage |
 | Scan | 8 chains a nodelet, 4 in the top, within 2% | nodelet 8 chains of 713 and 714 (0.14%); top 4 of 1,660 | `make check-chains`, r04 |
-| Scan shift | every chain shifts, captures and unloads | nodelet final netlist of r04 passes (the r06 netlist: see below); tile not run on a final netlist | `make scan-sim` |
+| Scan shift | every chain shifts, captures and unloads | nodelet: the r04 netlist passed; on the r06 netlist all 8 chains shift intact, but chain 7 unloads 128 unknown bits after capture (a listed miss, cause not yet found); tile not run on a final netlist | `make scan-sim` |
 | Mutants | 26 of 30 and 14 of 20 in control | nodelet 30 of 30 and 20 of 20, tile 29 of 30 and 19 of 20 | `signoff --only mutants` (CI) |
 | Coverage | 90% of lines and branches | nodelet 99.7% and 99.8%, tile 99.8% and 99.8% | `signoff --only coverage` (CI) |
 | DRC, LVS, routing | clean | nodelet clean (0 router markers; LVS traced to cell pins, the kit has no deck) | r06, sign-off |
@@ -69,6 +69,8 @@ these figures but has not been run.
 ### Open
 Each is a row in `signoff/pending` with its figure.
 - Nodelet: setup in shift at SS, -0.033 ps on one port path (`cfg_addr[1]` to `spill_base[0]`).
+- Nodelet: the shift-capture-shift simulation of the r06 netlist fails: every chain shifts intact, but chain 7
+  unloads 128 unknown bits after the capture (the r04 netlist passed with 0 unknown). Its cause is not yet found.
 - Tile: detailed routing, GDS, views and the whole sign-off run; flat timing; the tile's shift-mode IR drop; the
   scan and reset simulations of its final netlist. A run on the views of the r06 nodelet was started and had not
   passed its clock tree stage. After the tree, the core clock's partition offsets differ by up to 64 ps between SS
