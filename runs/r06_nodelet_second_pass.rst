@@ -126,5 +126,7 @@ Own measurements on this database (``scripts/slvt_share.tcl``, ``hold_buffer_are
 
 The shift-capture-shift simulation (``make scan-sim LEVEL=nodelet``) of this database's netlist fails: all eight
 chains shift intact and every chain's capture changes bits, but chain 7 unloads 128 unknown bits after the capture
-(chains 0 to 6 unload none). The r04 netlist passed the same bench. The cause is not yet found; the miss stands in
-``signoff/pending`` (scan_shift_simulation).
+(chains 0 to 6 unload none). The r04 netlist passed the same bench. The cause is not yet found. One explanation that fits but has not been
+checked: 128 is two memory words, the memory models start with unknown contents, and with the new placement's
+chain order the loaded state may make a capture read an unwritten word. The miss stands in ``signoff/pending``
+(scan_shift_simulation).
