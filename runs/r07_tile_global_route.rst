@@ -65,6 +65,10 @@ that end of the partition (commit 3736b22): four nets of 131 pins replace 524 ne
 global route of the placed tile with that change ended with no overflow after 5 rounds, and 327,649 um of wire
 (the stopped run: 459,015 um).
 
-A run of the tile on the views of the r06 nodelet was started from synthesis with these changes; it had not
-passed its clock tree stage when this record was written, so the tile still has no detailed route, GDS or
-sign-off run.
+A run of the tile on the views of the r06 nodelet was started from synthesis with these changes (commit
+3736b22); it had not passed its clock tree stage when this record was written, so the tile still has no detailed
+route, GDS or sign-off run. Its log shows the balancing on those views: core-clock offsets of nodelets 1 and 2 of
++29 and +19 ps at both corners, and of nodelets 0 and 3 of -24/+32 and -34/+19 ps (SS/FF); shift clocks within
+14 ps. The chain ahead of the top's tree is sized by rounding down (an offset of 29 ps gets no 20 ps buffer), which
+a next pass can round to the nearest instead. The overflow memories' clock pins arrived 29 to 32 ps after the
+registers' mean of 675 ps.
