@@ -52,7 +52,7 @@ these figures but has not been run.
 | Mutants | 26 of 30 and 14 of 20 in control | nodelet 30 of 30 and 20 of 20, tile 29 of 30 and 19 of 20 | `signoff --only mutants` (CI) |
 | Coverage | 90% of lines and branches | nodelet 99.7% and 99.8%, tile 99.8% and 99.8% | `signoff --only coverage` (CI) |
 | DRC, LVS, routing | clean | nodelet clean (0 router markers; LVS traced to cell pins, the kit has no deck) | r06, sign-off |
-| CI | within 180 minutes | `.ci/run` passed on a clean clone in 26 minutes at 4 threads, beside other runs | commit a07555c |
+| CI | within 180 minutes | `.ci/run` passed on a clean clone in 25.7 minutes at 8 threads, beside a tile run | commit 19596e3 |
 
 ### Closed
 - Specification, interface, review table; Murphi models of the messages and of the six-stage pipeline as built
