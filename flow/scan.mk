@@ -5,7 +5,7 @@ CHAIN_STAGE ?= 8_finish
 CHAIN_DEFINITIONS ?= build/$(LEVEL)_views/$(LEVEL)_chains.json
 SCAN_BUILD ?= build/scan
 
-.PHONY: check-chains check-chains-fails scan-sim scan-sim-fails scan-rule-fails xreset-synth xreset-synth-fails xreset-final \
+.PHONY: check-chains check-chains-fails scan-sim scan-sim-fails scan-memories-fails scan-rule-fails xreset-synth xreset-synth-fails xreset-final \
   xreset-final-fails
 
 # chains of one level, against its chain definitions unless CHAIN_DEFINITIONS is empty
@@ -38,6 +38,14 @@ scan-sim-fails: $(SCAN_NETLISTS) $(CHAIN_DEFINITIONS)
 	tclsh tests/cases/open_scan_input.tcl $< $(CHAIN_DEFINITIONS) $(SCAN_BUILD)/cases/$(LEVEL)_open.v
 	! NETLIST=$(SCAN_BUILD)/cases/$(LEVEL)_open.v CHAINS=$(CHAIN_DEFINITIONS) \
 	  SCAN_BUILD_DIR=$(SCAN_BUILD)/$(LEVEL)_open sh tests/scan/run.sh $(LEVEL)
+
+# the same simulation with one memory hidden from the start-at-zero list must fail before it runs
+scan-memories-fails: $(SCAN_NETLISTS) $(CHAIN_DEFINITIONS)
+	@mkdir -p $(SCAN_BUILD)/cases
+	sed '0,/^ *fakeram7_64x21 /s//  fakeram7_64x21_hidden /' $< > $(SCAN_BUILD)/cases/$(LEVEL)_hidden_memory.v
+	! NETLIST=$(SCAN_BUILD)/cases/$(LEVEL)_hidden_memory.v CHAINS=$(CHAIN_DEFINITIONS) \
+	  SCAN_BUILD_DIR=$(SCAN_BUILD)/$(LEVEL)_hidden sh tests/scan/run.sh $(LEVEL) > $(SCAN_BUILD)/$(LEVEL)_hidden.log 2>&1
+	grep "SCAN FAIL: .* memories start at zero" $(SCAN_BUILD)/$(LEVEL)_hidden.log
 
 # the same simulation with scan_en dropped 1 ns after a shift edge must fail on the clock switching rule
 scan-rule-fails: $(SCAN_NETLISTS) $(CHAIN_DEFINITIONS)

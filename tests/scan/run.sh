@@ -78,9 +78,10 @@ awk -v top="$level" '
 # Macro contents and read registers start at zero, so that every captured bit is expected to be known.
 {
   echo "initial begin"
-  for path in $(if [ "$level" = tile ]; then echo u_nodelet0 u_nodelet1 u_nodelet2 u_nodelet3 ""; else echo ""; fi); do
+  # "." stands for the level's own top; an empty word would vanish from the list
+  for path in $(if [ "$level" = tile ]; then echo u_nodelet0 u_nodelet1 u_nodelet2 u_nodelet3 .; else echo .; fi); do
     source=$netlist
-    [ -n "$path" ] && source=$nodelet_netlist
+    if [ "$path" = . ]; then path=""; else source=$nodelet_netlist; fi
     grep -E '^\s*(fakeregfile_64x64|fakeregfile_128x64|fakeram_256x64|fakeram7_64x21)\s' "$source" |
       awk -v prefix="dut.${path:+$path.}" '{
         depth = ($1 == "fakeram_256x64") ? 256 : (($1 == "fakeregfile_128x64") ? 128 : 64)
@@ -93,6 +94,12 @@ awk -v top="$level" '
   done
   echo "end"
 } > "$build/macros.svh"
+# every memory of the level: 14 in a nodelet, 4 x 14 + 2 in the tile
+memories=$(grep -c '\.memory\[i\]' "$build/macros.svh" || true)
+expected_memories=14
+[ "$level" = tile ] && expected_memories=58
+[ "$memories" -eq "$expected_memories" ] ||
+  { echo "SCAN FAIL: $memories memories start at zero, expected $expected_memories"; exit 1; }
 
 start=$(date +%s)
 if [ "${SCAN_SIMULATOR:-icarus}" = verilator ]; then
