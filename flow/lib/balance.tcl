@@ -84,6 +84,146 @@ proc insert_delay {pin_name count} {
   $term connect $net
 }
 
+# A partition's clock pin that hangs on a long wire arrives by wire delay, which is the same at every
+# corner, while the top's registers arrive through buffers, whose delay scales with the corner: on the
+# first tile tree the outer nodelets' pins, 75 and 141 um from their last buffers, were 24 and 34 ps early
+# at SS and 32 and 19 ps late at FF against an inner nodelet's 29 ps at both. Each long wire on a
+# partition's own branch is therefore cut by repeaters at most a span apart, placed along the wire's
+# path (down or up first, then across, whichever stays clear of the macros).
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return ""
+}
+
+proc term_center {term} {
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc inside_macro {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# points along the path from one point to another, vertical leg first or horizontal leg first
+proc path_points {from to count vertical_first} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set points {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / double($count + 1)}]
+    if {$vertical_first} {
+      if {$along <= abs($dy)} {
+        set point [list $x0 [expr {$y0 + ($dy < 0 ? -$along : $along)}]]
+      } else {
+        set rest [expr {$along - abs($dy)}]
+        set point [list [expr {$x0 + ($dx < 0 ? -$rest : $rest)}] $y1]
+      }
+    } else {
+      if {$along <= abs($dx)} {
+        set point [list [expr {$x0 + ($dx < 0 ? -$along : $along)}] $y0]
+      } else {
+        set rest [expr {$along - abs($dx)}]
+        set point [list $x1 [expr {$y0 + ($dy < 0 ? -$rest : $rest)}]]
+      }
+    }
+    lappend points [lmap value $point {expr {round($value)}}]
+  }
+  return $points
+}
+
+proc repeat_segment {driver sink span_dbu} {
+  global clock_root_buffer
+  set block [ord::get_db_block]
+  set from [[$driver getInst] getLocation]
+  set to [term_center $sink]
+  set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  set count [expr {int(ceil($length / double($span_dbu))) - 1}]
+  if {$count < 1} {
+    return 0
+  }
+  set points ""
+  foreach vertical_first {1 0} {
+    set candidate [path_points $from $to $count $vertical_first]
+    if {![llength [lmap point $candidate {if {![inside_macro {*}$point]} continue; set point}]]} {
+      set points $candidate
+      break
+    }
+  }
+  if {$points eq ""} {
+    error "no path clear of the macros from [[$driver getInst] getName] to [[$sink getInst] getName]"
+  }
+  set master [[ord::get_db] findMaster $clock_root_buffer]
+  set net [$sink getNet]
+  $sink disconnect
+  foreach point $points {
+    set number [incr ::balance_repeaters]
+    set buffer [odb::dbInst_create $block $master "clock_repeater_$number"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "clock_repeater_net_$number"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+  }
+  $sink connect $net
+  return $count
+}
+
+# From the pin up its own branch: each buffer whose output serves this branch alone is passed, and the
+# walk stops at the first net that the branch shares.
+proc repeat_partition_branch {pin_name span} {
+  set block [ord::get_db_block]
+  set span_dbu [expr {round($span * [$block getDbUnitsPerMicron])}]
+  set sink [[$block findInst [file dirname $pin_name]] findITerm [file tail $pin_name]]
+  set added 0
+  while {1} {
+    set net [$sink getNet]
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set sinks [expr {[llength [$net getITerms]] - 1}]
+    incr added [repeat_segment $driver $sink $span_dbu]
+    if {$sinks > 1} {
+      break
+    }
+    set sink [[$driver getInst] findITerm A]
+  }
+  puts "balance: $added repeaters on the branch to $pin_name"
+  return $added
+}
+
+# A buffer that drives a partition's pin on its own takes the pin's whole load, so a delay buffer in
+# front of the pin cost some 40 ps on the first tile tree, twice the step that the balancing counts
+# with. The delay goes in front of that driving buffer's input instead, where it costs a buffer's step.
+proc branch_delay_point {pin_name} {
+  set block [ord::get_db_block]
+  set term [[$block findInst [file dirname $pin_name]] findITerm [file tail $pin_name]]
+  set net [$term getNet]
+  set driver [driver_of $net]
+  if {$driver ne "" && [llength [$net getITerms]] == 2 &&
+      [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]/A
+  }
+  return $pin_name
+}
+
 proc view_insertions {} {
   global block_macros corners
   set found {}
@@ -133,6 +273,19 @@ proc balance_partitions {} {
   set ::balance_buffers 0
   set buffer_delay 20.0
   set insertions [view_insertions]
+  set ::balance_repeaters 0
+  if {[info exists ::balance_repeat]} {
+    lassign $::balance_repeat clocks span
+    set repeated 0
+    foreach clock $clocks {
+      foreach name [dict get $balance_pins $clock pins] {
+        incr repeated [repeat_partition_branch $name $span]
+      }
+    }
+    if {$repeated} {
+      detailed_placement
+    }
+  }
 
   set offsets [partition_offsets $insertions]
   set changed 0
@@ -143,7 +296,8 @@ proc balance_partitions {} {
       puts [format "balance %s %s: %+.1f ps" $clock $name [mean_offset $corner_offsets]]
     }
     if {[dict get $spec mux] ne "" && $late > $balance_tolerance} {
-      set count [expr {int(($late - $balance_tolerance) / $buffer_delay)}]
+      # enough buffers that no pin stays later than the tolerance; pins made early get their own below
+      set count [expr {int(ceil(($late - $balance_tolerance) / $buffer_delay))}]
       if {$count > 0} {
         insert_delay [dict get $spec mux] $count
         puts "balance $clock: $count buffers ahead of the top's tree"
@@ -165,8 +319,9 @@ proc balance_partitions {} {
         puts [format "balance %s %s: %+.1f ps" $clock $name $offset]
         if {$offset < -$balance_tolerance} {
           set count [expr {max(1, int(round(-$offset / $buffer_delay)))}]
-          insert_delay $name $count
-          puts "balance $clock: $count buffers ahead of $name"
+          set point [branch_delay_point $name]
+          insert_delay $point $count
+          puts "balance $clock: $count buffers ahead of $name, at $point"
           set changed 1
         }
       }
