@@ -14,7 +14,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 # locked while the new ones are legalised. A detailed route of the touched nets alone, with the other
 # wires kept, did not converge on the nodelet (over a million markers in its first round), so every
 # signal wire is taken off and the whole design is routed again along the updated global route.
-proc eco_repair_round {{setup_margin 10}} {
+proc eco_repair_round {} {
   global out platform_dir corners hold_margin
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -34,9 +34,8 @@ proc eco_repair_round {{setup_margin 10}} {
   }
   global_route -start_incremental
   repair_design -slew_margin 10
-  # the new route moves slack by some 7 ps either way, so repair aims above zero (10 ps unless the level
-  # says otherwise)
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  # the new route moves slack by some 7 ps either way, so repair aims 10 ps above zero
+  repair_timing -setup -setup_margin 10 -repair_tns 100
   repair_hold
   set locked {}
   foreach inst [$block getInsts] {
