@@ -5,7 +5,7 @@ Each row is one run that decided something; its record is the file named in the 
 ideal clocks and estimated wires until a clock tree exists, and from sign-off's extraction once a level is routed.
 Rows r01 to r03 come from the flow of commit cc1ac18 (the last r03 row from commit 84be6e7), r04 and r05 from the flow of
 commit 3c5ba56 (r05 with the constraint change that it records), r06 from the flow of commit 08ce8d1 (its change order with the ECO stage of commit a1c0ded), r07 from that of commit
-b42fd45 and the tie change of commit 3736b22.
+b42fd45 and the tie change of commit 3736b22, r08 from commits 1942267 to c611a95 (its record names each).
 
 .. list-table::
    :header-rows: 1
@@ -152,5 +152,23 @@ b42fd45 and the tie change of commit 3736b22.
      -
      -
      - 0
+     - not run
+     -
+   * - r08, nodelet rebuilt
+     - nodelet
+     - detailed route (change order stopped, RSZ-0074)
+     - -17.5
+     -
+     - +1.9
+     - 0
+     - 0 router markers
+     -
+   * - r08, tile tree balanced
+     - tile
+     - global route (stopped with the machine)
+     - -6.2
+     -
+     -
+     - not converged
      - not run
      -

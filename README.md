@@ -18,19 +18,21 @@ sign-off run of runs/r06, `runs/nodelet_ir_shift.png` from `scripts/shift_ir.tcl
 
 **Not signed off.** The nodelet has had its second full pass and a change order (runs/r06): its whole sign-off
 run misses one item, setup in shift at SS by 0.033 ps on one port path, and passes every other check, IR drop
-and slews included. The tile has its clock tree with hold repair (runs/r07). Its first global route did not
-converge; the cause (one tie cell a pin for the outer nodelets' unused relay inputs, whose nets crossed the inner
-nodelets) is fixed, and a global route of the placed tile with the fix has no overflow. The tile has no detailed
-route, GDS, views or sign-off run yet.
+and slews included; two rebuilds from a clean build folder repeat every figure of r06 up to detailed routing
+(runs/r08). A change order aimed 20 ps above zero to mend the shift miss stopped in repair (RSZ-0074) and is
+withdrawn (runs/r08). The scan shift simulation of the r06 nodelet netlist passes since its bench was fixed
+(runs/r08). The tile has its clock tree with the partition offsets within 30 ps on estimated wires (runs/r08);
+its global route after the tree had not converged after more than two hours when its machine was replaced, and
+the cause is not known. The tile has no detailed route, GDS, views or sign-off run yet.
 
 RTL freeze: the RTL of commit 84be6e7 is frozen. Later RTL changes need a reason from a report, a review or a
 failing test; none has been made since. Nodelet figures below come from the database of runs/r06 after its change
 order (stages to detailed routing on the flow of commit 08ce8d1, the ECO, finish and GDS stages on that of commit
-a1c0ded); its own measurements from the same database. Tile figures come from runs/r07 (flow of commit b42fd45,
-the tie change of commit 3736b22); the top's SLVT share and utilization from its placement on commit 3736b22.
+a1c0ded); its own measurements from the same database. Tile figures come from runs/r07 (flow of commit b42fd45, the tie change of commit 3736b22) and, for the partition
+offsets, from runs/r08 (commit 11df428); the top's SLVT share and utilization from its placement on commit 3736b22.
 Later commits change the nodelet's flow only by moving hold repair into a procedure with the same settings and by
 the tie change, which touches only hardened partitions' pins, so a rebuild of the nodelet is expected to repeat
-these figures but has not been run.
+these figures; two rebuilds did so up to detailed routing (runs/r08), and neither reached GDS.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,13 +48,13 @@ these figures but has not been run.
 | Hold buffers | under 8% of cell area | nodelet 2.37% final; the top's 2,450 hold buffers of r07 are not in a saved database | `scripts/hold_buffer_area.tcl` |
 | Static IR, functional | 3% at 1.25 x peak (0.8% nodelet, 1.6% tile) | nodelet VDD 0.46%, VSS 0.49% at 105.9 mW; tile not run | r06, sign-off |
 | Static IR, shift | same limit at 50% toggle | nodelet VDD 0.24%, VSS 0.22% at 38.6 mW; tile not run on a routed grid | r06, `scripts/shift_ir.tcl` |
-| Partition skew | 30 ps at each boundary and corner | shift clocks within 9 ps at both corners; core clock -32 to +14 ps at SS and +15 to +43 ps at FF (estimated wires) | r07, tile clock stage |
+| Partition skew | 30 ps at each boundary and corner | core clock -14.3 to +0.1 ps at SS and -0.6 to +27.1 ps at FF; shift clocks -21.3 to +6.6 ps at SS and -11.5 to +4.2 ps at FF (placed tree, estimated wires; not measured routed) | r08, tile clock stage |
 | Scan | 8 chains a nodelet, 4 in the top, within 2% | nodelet 8 chains of 713 and 714 (0.14%); top 4 of 1,660 | `make check-chains`, r04 |
-| Scan shift | every chain shifts, captures and unloads | nodelet: the r04 netlist passed; on the r06 netlist all 8 chains shift intact, but chain 7 unloads 128 unknown bits after capture (a listed miss, cause not yet found); tile not run on a final netlist | `make scan-sim` |
+| Scan shift | every chain shifts, captures and unloads | nodelet r06 netlist: 8 chains shift intact, capture changes 13 to 254 bits a chain, 0 unknown; tile not run on a final netlist | `make scan-sim`, r08 |
 | Mutants | 26 of 30 and 14 of 20 in control | nodelet 30 of 30 and 20 of 20, tile 29 of 30 and 19 of 20 | `signoff --only mutants` (CI) |
 | Coverage | 90% of lines and branches | nodelet 99.7% and 99.8%, tile 99.8% and 99.8% | `signoff --only coverage` (CI) |
 | DRC, LVS, routing | clean | nodelet clean (0 router markers; LVS traced to cell pins, the kit has no deck) | r06, sign-off |
-| CI | within 180 minutes | `.ci/run` passed on a clean clone in 25.7 minutes at 8 threads, beside a tile run | commit 19596e3 |
+| CI | within 180 minutes | `.ci/run` passed on a clean clone in 18.7 minutes at 8 threads, beside a nodelet run | commit 11df428 (the flow and RTL of commit 24cb210 are the same) |
 
 ### Closed
 - Specification, interface, review table; Murphi models of the messages and of the six-stage pipeline as built
@@ -69,12 +71,14 @@ these figures but has not been run.
 ### Open
 Each is a row in `signoff/pending` with its figure.
 - Nodelet: setup in shift at SS, -0.033 ps on one port path (`cfg_addr[1]` to `spill_base[0]`).
-- Nodelet: the shift-capture-shift simulation of the r06 netlist fails: every chain shifts intact, but chain 7
-  unloads 128 unknown bits after the capture (the r04 netlist passed with 0 unknown). Its cause is not yet found.
+- Nodelet: the change order at a 20 ps aim, meant to mend the shift miss, stopped with RSZ-0074 on the rebuilt
+  routed database (runs/r08); the stage runs at the r06 aim of 10 ps again, and the miss stays.
+
 - Tile: detailed routing, GDS, views and the whole sign-off run; flat timing; the tile's shift-mode IR drop; the
-  scan and reset simulations of its final netlist. A run on the views of the r06 nodelet was started and had not
-  passed its clock tree stage. After the tree, the core clock's partition offsets differ by up to 64 ps between SS
-  and FF, which no chain of buffers can bring within 30 ps at both corners.
+  scan and reset simulations of its final netlist. On the views of the r06 nodelet its tree reached setup -30.6 ps
+  and hold -35.2 ps, and global route after it -6.2 ps of setup with hold repaired on 2,060 endpoints, but that
+  route had not converged after more than two hours, for a reason not yet known (runs/r08). The partition offsets
+  are within 30 ps only on estimated wires.
 - The cell counts are over plan at both levels, with nothing added or cut to move them.
 - THREADS is 16, the value in the accepted range nearest the planned size; at 16 threads the five-cycle rate holds
   for load-driven migration only while the memory latency stays under about 50 cycles (an estimate; see the
