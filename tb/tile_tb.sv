@@ -436,8 +436,11 @@ module tile_tb;
     if (!rst_n) begin
       reset_low_edges++;
       release_age = 0;
-      if (reset_low_edges > 5)
+      if (reset_low_edges > 5) begin
+        if (!reset_was_effective)
+          $asserton;
         reset_was_effective = 1;
+      end
     end else begin
       reset_low_edges = 0;
       release_age++;
@@ -2681,7 +2684,10 @@ module tile_tb;
   endtask
 
   // run
+  // The design's own assertions are judged only once reset has acted, since the registers start at
+  // random values in the netlist runs.
   initial begin
+    $assertoff;
     clear_bench_state();
     model = new(TILE_ID);
     for (int n = 0; n < NODELETS; n++) begin
