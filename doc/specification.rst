@@ -861,7 +861,9 @@ Budgets
    * - core clock
      - 1.111 ns at SS, 0.63 V, 100 C, 5% OCV; hold also at FF
    * - tile ports
-     - network 500 ps in and out; memory channels 450 ps; in func and capture, from the mean clock arrival
+     - network 500 ps in and out; memory channels 450 ps; in func and capture, from the mean clock arrival;
+       in shift, half the shift period on the partition's shift clock, except the odd nodelets' memory inputs,
+       which have a quarter period from the falling edge of ``scan_clk_odd``, since no tile register runs on it
    * - nodelet ports
      - inside the nodelet, between each port and its register: 431 ps on the memory channel (a cycle less the
        tile's 450 ps, 200 ps of top wiring and the uncertainty), 400 ps on link and control ports, half the

@@ -273,6 +273,14 @@ proc balance_partitions {} {
   set ::balance_buffers 0
   set buffer_delay 20.0
   set insertions [view_insertions]
+
+  # Long clock wires get buffers first. In the tile's band of rows under the nodelets a leaf net ran
+  # 88 um along a line of registers, and its clock slew was 112 ps at TT against 60.
+  if {[info exists ::clock_max_wire]} {
+    repair_clock_nets -max_wire_length $::clock_max_wire
+    detailed_placement
+  }
+
   set ::balance_repeaters 0
   if {[info exists ::balance_repeat]} {
     lassign $::balance_repeat clocks span

@@ -32,8 +32,23 @@ def main():
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
+            cell.ghost_cell = True
+
+    # A block's GDS holds the kit's cells once more, and via cells with this level's names but other
+    # shapes. Cells already drawn are kept as they are, and this level's via cells that a GDS file
+    # also names are renamed first, so that neither drawing is added to the other.
+    names_in_files = set()
     for path in gds_files:
-        layout.read(path)
+        source = db.Layout()
+        source.read(path)
+        names_in_files.update(cell.name for cell in source.each_cell())
+    for cell in layout.each_cell():
+        if cell.name.startswith("VIA_") and cell.name in names_in_files:
+            cell.name = f"{design}_{cell.name}"
+    options = db.LoadLayoutOptions()
+    options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+    for path in gds_files:
+        layout.read(path, options)
 
     merged = db.Layout()
     merged.dbu = layout.dbu

@@ -9,6 +9,48 @@ read_db $::env(IN)
 set view $::env(VIEW)
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $out/$top.lef.tmp
+
+  # The drop analysis of the level above feeds a block's current in at the middle of each of its supply
+  # pin shapes. Each supply strap is written as pieces one pitch of the straps beneath it long, where
+  # those straps take the current from it, so that the current is spread along the strap as it is in
+  # the block.
+  set pin_layer [lindex [dict keys $straps] end]
+  set piece [dict get $straps [lindex [dict keys $straps] end-1] pitch]
+  set source [open $out/$top.lef.tmp]
+  set lines [split [string trimright [read $source] \n] \n]
+  close $source
+  set channel [open $out/$top.lef.tmp w]
+  set supply 0
+  set layer ""
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s} $line]} {
+      set supply 0
+    }
+    if {[regexp {^\s*USE\s+(POWER|GROUND)\s*;} $line]} {
+      set supply 1
+    }
+    regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
+    if {!$supply || $layer ne $pin_layer ||
+        ![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+      puts $channel $line
+      continue
+    }
+    set along_x [expr {$x2 - $x1 >= $y2 - $y1}]
+    lassign [expr {$along_x ? [list $x1 $x2] : [list $y1 $y2]}] from to
+    set cuts [list $from]
+    for {set step [expr {int(floor($from / $piece)) + 1}]} {$step * $piece < $to - 1e-3} {incr step} {
+      lappend cuts [format %.3f [expr {$step * $piece}]]
+    }
+    lappend cuts $to
+    foreach start [lrange $cuts 0 end-1] end [lrange $cuts 1 end] {
+      if {$along_x} {
+        puts $channel "${indent}RECT  $start $y1 $end $y2 ;"
+      } else {
+        puts $channel "${indent}RECT  $x1 $start $x2 $end ;"
+      }
+    }
+  }
+  close $channel
   file rename -force $out/$top.lef.tmp $out/$top.lef
   exit
 }

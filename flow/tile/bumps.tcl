@@ -18,7 +18,7 @@ foreach net_name {VDD VSS} {
 }
 
 # Bumps on a square grid centred on the die, VDD and VSS alternating in both directions. Each bump
-# feeds the straps of its net under its pad, taken as points across the pad on every such strap.
+# feeds the straps of its net under its pad, taken as points every 2 um along each such strap.
 set die [$block getDieArea]
 set width [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
@@ -38,7 +38,7 @@ for {set row 0} {$row < $rows} {incr row} {
       if {$right < $x - $bump_pad / 2 || $left > $x + $bump_pad / 2} {
         continue
       }
-      foreach offset [list [expr {-$bump_pad / 3}] 0 [expr {$bump_pad / 3}]] {
+      for {set offset [expr {1 - $bump_pad / 2}]} {$offset < $bump_pad / 2} {set offset [expr {$offset + 2}]} {
         set point_y [expr {min(max($y + $offset, $bottom), $top)}]
         dict lappend points $net_name [format {["M9", %.3f, %.3f]} [expr {($left + $right) / 2}] $point_y]
       }

@@ -16,6 +16,9 @@ set hold_margin 5
 set hold_delay_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 set hold_buffer_percent 40
 
+# clock wires longer than this get buffers before the partitions are balanced
+set clock_max_wire 50
+
 # partition balancing, after the tree is built; the core clock's branches to the nodelets get repeaters
 # at most 40 um apart, as the tree's own buffers are (its 25 and 35 um stages scale 0.52 and 0.56
 # from SS to FF, a 141 um wire 0.82)

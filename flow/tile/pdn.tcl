@@ -19,7 +19,8 @@ foreach layer {M7 M8 M9} {
   }
 }
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# the stacks' default V6 arrays stand 34 nm apart, against the deck's 45
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 # the default via arrays between M8 and M9 break the deck's cut spacing
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -49,10 +49,13 @@ set scan_exclude {u_reset_synchronizer.*}
 set scan_band 2.16
 
 # power grid
+# The strip draws about 450 mW at 0.7 V from 14 bumps a net. M8 and M9 carry only the grid, so their
+# straps are nearly as wide and as close as the deck allows (2 um, 1 um apart): at 1.6 um every 12.5 um
+# the first routed tile dropped 8.6%, most of it on those two layers and at the nodelets' pins.
 set straps {
   M7 {width 0.544 spacing 0.352 pitch 5.4 offset 1.0}
-  M8 {width 1.6 spacing 1.6 pitch 12.0 offset 2.0}
-  M9 {width 1.6 spacing 1.6 pitch 12.5 offset 2.0}
+  M8 {width 1.92 spacing 1.08 pitch 6.0 offset 1.0}
+  M9 {width 1.92 spacing 1.08 pitch 6.0 offset 1.0}
 }
 set bump_pitch 50.0
 set bump_pad 16.0
