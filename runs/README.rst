@@ -5,7 +5,7 @@ Each row is one run that decided something; its record is the file named in the 
 ideal clocks and estimated wires until a clock tree exists, and from sign-off's extraction once a level is routed.
 Rows r01 to r03 come from the flow of commit cc1ac18 (the last r03 row from commit 84be6e7), r04 and r05 from the flow of
 commit 3c5ba56 (r05 with the constraint change that it records), r06 from the flow of commit 08ce8d1 (its change order with the ECO stage of commit a1c0ded), r07 from that of commit
-b42fd45 and the tie change of commit 3736b22, r08 from commits 1942267 to c611a95 (its record names each), r09 from commits b1ecc78 to 3512e15.
+b42fd45 and the tie change of commit 3736b22, r08 from commits 1942267 to c611a95 (its record names each), r09 from commits b1ecc78 to 3512e15, r10 from commits 927c4d7 to 144364e.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +199,21 @@ b42fd45 and the tie change of commit 3736b22, r08 from commits 1942267 to c611a9
      - 0
      - 1 router violation, 60,257 DRC markers
      - 4,795 (the top's cells)
+   * - r10, nodelet views and GDS written again
+     - nodelet
+     - sign-off (SIGNOFF PASS)
+     - +12.3
+     - 0
+     - +8.3
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 5,124 (61.3%)
+   * - r10, tile grid, merge and second route
+     - tile
+     - sign-off (slack open)
+     - -38.4
+     - -3,772
+     - -12.9 (func, FF); -10.3 (shift, FF)
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 4,826 (the top's cells)
