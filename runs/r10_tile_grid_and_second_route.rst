@@ -115,7 +115,10 @@ ended ``SIGNOFF PASS nodelet`` with the figures of r09.
 Own checks on the r10 databases
 -------------------------------
 
-- ``make check-chains LEVEL=tile`` and ``make xreset-final``: pass.
+- ``make check-chains LEVEL=tile`` and ``make xreset-final``: pass. Their first start, a make run beside two
+  others, failed before it ran: the three runs wrote the nodelet's synthesis stamp at the same time. Run alone,
+  both passed; one of the other runs rebuilt the nodelet's grid stage, whose database came out with the same
+  content, so no later stage was redone.
 - ``make scan-sim LEVEL=tile`` (Icarus, 1,348 s): all 36 chains shift intact, capture changes 11 to 389 bits a chain,
   none unknown, pass.
 - ``make measure-fails``: each of the seven measurements rejects its bad input.
