@@ -78,7 +78,8 @@ Sign-off
 
 ``signoff run signoff/tile.toml -j 8 --record`` ended ``SIGNOFF FAIL tile`` only because the pending rows of
 routing, IR, DRC, LVS and clocks had nothing left to hold; those rows are removed, which leaves slack as the
-tile's one open check. Setup and hold:
+tile's one open check. A second whole run with the updated list (``signoff run signoff/tile.toml -j 6``, its own
+output folder) ended ``SIGNOFF OPEN tile``: 29 checks passed, slack open, with the same figures. Setup and hold:
 
 .. list-table::
    :header-rows: 1

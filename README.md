@@ -24,7 +24,7 @@ sign-off run (`SIGNOFF PASS nodelet`, runs/r09, repeated in runs/r10 on its re-s
 the same figures): setup +12.3 ps and hold +8.3 ps at their worst over func, shift and capture at SS, TT and FF, IR
 drop 0.455% (VDD) and 0.493% (VSS). The tile's second route (runs/r10, flow of commit 144364e) passes every other
 sign-off check, IR drop (1.16% and 1.13% against 1.6%), DRC, LVS, routing, clocks and the gate-level runs among
-them. Slack misses: setup -38.4 ps at SS on 351 endpoints (the switch's logic behind the nodelets' egress pins),
+them; a whole run with the updated pending list ends `SIGNOFF OPEN tile` (29 checks passed, slack open). Slack misses: setup -38.4 ps at SS on 351 endpoints (the switch's logic behind the nodelets' egress pins),
 hold -12.9 ps at FF in func and capture and -10.3 ps at FF in shift. The project's own checks miss the hold-buffer
 share of the top (8.37%), partition skew (up to 90.8 ps against 30) and flat timing. Each miss is a row in
 `signoff/pending`; runs/r10 gives the figures and causes.
@@ -54,7 +54,7 @@ runs/r10 (flow of commit 144364e). The nodelet's drop maps are still those of th
 | Mutants | 26 of 30 and 14 of 20 in control | nodelet 30 of 30 and 20 of 20, tile 29 of 30 and 19 of 20 | `signoff --only mutants` (CI) |
 | Coverage | 90% of lines and branches | nodelet 99.7% and 99.8%, tile 99.8% and 99.8% | `signoff --only coverage` (CI) |
 | DRC, LVS, routing | clean | nodelet and tile clean (0 router markers, no judged DRC marker; LVS traced to cell pins, the kit has no deck) | r09, r10, sign-off |
-| CI | within 180 minutes | `.ci/run` passed on clean clones in 15.6 minutes (beside the tile's sign-off run) and 18.3 minutes (beside the tile's own checks) at 8 threads | commits 3512e15 and 0e03bc1 (later commits change documents and pending rows only) |
+| CI | within 180 minutes | `.ci/run` passed on clean clones in 12.5 minutes (beside the tile's change-order stage) and 15.6 minutes (beside a tile sign-off run) at 8 threads | commits 3bccbec and 85dfb76 (later commits change documents only) |
 
 ### Closed
 - Specification, interface, review table; Murphi models of the messages and of the six-stage pipeline as built
