@@ -224,6 +224,207 @@ proc branch_delay_point {pin_name} {
   return $pin_name
 }
 
+# The tree builder balances the branches behind clock gates coarsely: on the second tile route the top's
+# registers were clocked from 676 to 808 ps at SS on estimated wires (650 to 798 ps routed), a whole
+# input buffer of the switch some 70 ps before another, and the nodelets, balanced to the registers'
+# mean, then stood up to 91 ps from the switch registers that they exchange data with. Each branch of the
+# top's tree whose registers are all early is therefore delayed, as high in the tree as it can be, by
+# buffers ahead of the branch's cell: a buffer, or a clock gate's clock pin. The aim is a high percentile
+# of the registers' arrivals, so that a few late registers do not delay all the rest.
+proc tree_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {([string match BUF* $master] || [string match ICG* $master]) && ![string match clkload* [$inst getName]]}]
+}
+
+proc tree_output {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      return [$term getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc tree_input {inst} {
+  foreach name {A CLK} {
+    set term [$inst findITerm $name]
+    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+      return $term
+    }
+  }
+  return "NULL"
+}
+
+# the mean of a register clock pin's arrivals of clk at both corners, in ps, or "" when clk does not reach it
+proc register_arrival {pin_name} {
+  global corners
+  set pin [get_pins $pin_name]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  set total 0.0
+  foreach corner [dict keys $corners] {
+    if {![dict exists $arrivals clk $corner]} {
+      return ""
+    }
+    set total [expr {$total + [dict get $arrivals clk $corner]}]
+  }
+  return [expr {$total / [dict size $corners] * 1e12}]
+}
+
+# {cell {latest children}} for every tree cell below a net, and the arrivals of all registers found
+proc tree_latest {net arrivals_name tree_name} {
+  upvar 1 $arrivals_name arrivals $tree_name tree
+  set latest ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[tree_cell $inst]} {
+      set output [tree_output $inst]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set below [tree_latest $output arrivals tree]
+      dict set tree [$inst getName] $below
+    } elseif {[$master isSequential]} {
+      set below [register_arrival [$inst getName]/[[$term getMTerm] getName]]
+      if {$below ne ""} {
+        lappend arrivals $below
+      }
+    } else {
+      continue
+    }
+    if {$below ne "" && ($latest eq "" || $below > $latest)} {
+      set latest $below
+    }
+  }
+  return $latest
+}
+
+# From the root down: a cell whose branch is early by most of a buffer's step gets the buffers that its
+# latest register lacks, rounded so that it is late by at most a quarter of a step; the cells below it
+# then count with that delay. A round that rounded to the nearest buffer made the latest registers later
+# in each round (693, 698, 709 and 720 ps on the mean of both corners), since a delay buffer that drives
+# a tree buffer's input takes more than the step.
+proc delay_early_branches {net tree aim added buffer_delay} {
+  set count 0
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    set name [$inst getName]
+    if {[$term isOutputSignal] || ![dict exists $tree $name]} {
+      continue
+    }
+    set latest [dict get $tree $name]
+    if {$latest eq ""} {
+      continue
+    }
+    set early [expr {$aim - $latest - $added}]
+    set here 0
+    if {$early >= 0.75 * $buffer_delay} {
+      set here [expr {int(($early + 0.25 * $buffer_delay) / $buffer_delay)}]
+      set input [tree_input $inst]
+      insert_delay $name/[[$input getMTerm] getName] $here
+      incr count $here
+    }
+    incr count [delay_early_branches [tree_output $inst] $tree $aim [expr {$added + $here * $buffer_delay}] \
+      $buffer_delay]
+  }
+  return $count
+}
+
+# The repeaters that clock wire repair adds (wire* and max_length*) are small buffers: on the second
+# tile route a BUFx2 drove a leaf net of eight registers up to 48 um away, and the gated branch behind it
+# was 40 ps later than the rest of the tree. Each repeater of the clock network gets the tree's leaf
+# buffer instead.
+proc upsize_clock_repeaters {roots master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set pending {}
+  foreach root $roots {
+    if {[string match */* $root]} {
+      set term [[$block findInst [file dirname $root]] findITerm [file tail $root]]
+      lappend pending [$term getNet]
+    } else {
+      lappend pending [[$block findBTerm $root] getNet]
+    }
+  }
+  set seen {}
+  set count 0
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {![tree_cell $inst]} {
+        continue
+      }
+      set name [$inst getName]
+      set current [[$inst getMaster] getName]
+      if {([string match wire* $name] || [string match max_length* $name]) && $current ne $master_name} {
+        $inst swapMaster $master
+        incr count
+      }
+      set output [tree_output $inst]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+  puts "clock repeaters made $master_name: $count"
+  return $count
+}
+
+proc balance_registers {root_pin percentile} {
+  set buffer_delay 24.0
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set block [ord::get_db_block]
+    set term [[$block findInst [file dirname $root_pin]] findITerm [file tail $root_pin]]
+    set root [$term getNet]
+    set arrivals {}
+    set tree {}
+    tree_latest $root arrivals tree
+    set sorted [lsort -real $arrivals]
+    set count [llength $sorted]
+    if {!$count} {
+      error "no register below $root_pin"
+    }
+    set aim [lindex $sorted [expr {min($count - 1, int($count * $percentile / 100.0))}]]
+    puts [format "balance registers, round %d: %d registers from %.1f to %.1f ps, median %.1f, aim %.1f" $round \
+      $count [lindex $sorted 0] [lindex $sorted end] [lindex $sorted [expr {$count / 2}]] $aim]
+    set added [delay_early_branches $root $tree $aim 0.0 $buffer_delay]
+    puts "balance registers, round $round: $added buffers"
+    flush stdout
+    if {!$added} {
+      break
+    }
+    detailed_placement
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrivals {}
+  set tree {}
+  tree_latest $root arrivals tree
+  set sorted [lsort -real $arrivals]
+  set count [llength $sorted]
+  puts [format "balanced registers: %d from %.1f to %.1f ps, 2nd percentile %.1f, median %.1f, 98th %.1f" $count \
+    [lindex $sorted 0] [lindex $sorted end] [lindex $sorted [expr {$count / 50}]] [lindex $sorted [expr {$count / 2}]] \
+    [lindex $sorted [expr {$count * 49 / 50}]]]
+  flush stdout
+}
+
 proc view_insertions {} {
   global block_macros corners
   set found {}
@@ -236,8 +437,10 @@ proc view_insertions {} {
 }
 
 # Offsets of every partition clock pin against the top's registers, at each corner, in ps.
+# With a balance_target, the partitions are aimed that far from the top's registers (negative: earlier).
 proc partition_offsets {insertions} {
   global balance_pins corners
+  set aim [expr {[info exists ::balance_target] ? $::balance_target : 0.0}]
   estimate_parasitics -placement
   set top {}
   foreach clock {clk scan_clk_even} {
@@ -251,7 +454,7 @@ proc partition_offsets {insertions} {
     foreach name [dict get $spec pins] {
       foreach corner [dict keys $corners] {
         set offset [expr {[pin_arrival $name $clock $corner] + [dict get $insertions $corner [file tail $name]] \
-          - [dict get $top $target_clock $corner]}]
+          - [dict get $top $target_clock $corner] - $aim}]
         dict set offsets $clock $name $corner $offset
       }
     }
@@ -278,6 +481,10 @@ proc balance_partitions {} {
   # 88 um along a line of registers, and its clock slew was 112 ps at TT against 60.
   if {[info exists ::clock_max_wire]} {
     repair_clock_nets -max_wire_length $::clock_max_wire
+    if {[info exists ::clock_repeater_master]} {
+      upsize_clock_repeaters [concat [dict keys $balance_pins] [dict get $::balance_registers root]] \
+        $::clock_repeater_master
+    }
     detailed_placement
   }
 
@@ -293,6 +500,10 @@ proc balance_partitions {} {
     if {$repeated} {
       detailed_placement
     }
+  }
+
+  if {[info exists ::balance_registers]} {
+    balance_registers [dict get $::balance_registers root] [dict get $::balance_registers percentile]
   }
 
   set offsets [partition_offsets $insertions]
@@ -345,7 +556,8 @@ proc balance_partitions {} {
   dict for {clock pins} $offsets {
     dict for {name corner_offsets} $pins {
       dict for {corner offset} $corner_offsets {
-        puts [format "balanced %s %s %s: %+.1f ps" $corner $clock $name $offset]
+        puts [format "balanced %s %s %s: %+.1f ps from the aim, %+.1f ps from the top's registers" $corner $clock \
+          $name $offset [expr {$offset + ([info exists ::balance_target] ? $::balance_target : 0.0)}]]
       }
     }
   }
