@@ -330,6 +330,12 @@ proc delay_early_branches {net tree aim added buffer_delay} {
       insert_delay $name/[[$input getMTerm] getName] $here
       incr count $here
     }
+    # Nothing is delayed below a clock gate: a delay there clocks the gate's registers later but not the
+    # gate, whose enable then has less time. With delays below the gates, the enables of the switch's
+    # network buffer missed setup by 76 to 108 ps on estimated wires.
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
     incr count [delay_early_branches [tree_output $inst] $tree $aim [expr {$added + $here * $buffer_delay}] \
       $buffer_delay]
   }
@@ -482,8 +488,7 @@ proc balance_partitions {} {
   if {[info exists ::clock_max_wire]} {
     repair_clock_nets -max_wire_length $::clock_max_wire
     if {[info exists ::clock_repeater_master]} {
-      upsize_clock_repeaters [concat [dict keys $balance_pins] [dict get $::balance_registers root]] \
-        $::clock_repeater_master
+      upsize_clock_repeaters $::clock_repeater_roots $::clock_repeater_master
     }
     detailed_placement
   }

@@ -22,12 +22,17 @@ set hold_buffer_percent 40
 # the tree's leaf buffer (see flow/lib/balance.tcl)
 set clock_max_wire 50
 set clock_repeater_master BUFx8_ASAP7_75t_R
+set clock_repeater_roots {clk scan_clk_even scan_clk_odd u_clock_mux.u_mux/Y}
 
 # The top's registers are balanced among themselves before the partitions are balanced to them: every
-# branch below the clock multiplexer whose registers all arrive before the latest register is delayed to
-# it (see flow/lib/balance.tcl). The latest are the switch's input buffer entries whose gated branch runs
-# 80 um along the band of rows under the nodelets; every nodelet exchanges data with them.
-set balance_registers {root u_clock_mux.u_mux/Y percentile 100}
+# branch below the clock multiplexer whose registers all arrive before the registers' median is delayed
+# to it, at or above its clock gate (see flow/lib/balance.tcl). Aimed at the latest register instead (the
+# switch's input buffer entries whose gated branch runs 80 um along the band of rows under the nodelets),
+# the balancing moved the registers' mean, and with it the port budgets, about 110 ps later at SS, and
+# the enables of the network buffer's clock gates, fed from net_in_valid, missed setup by 108 ps on
+# estimated wires. Aimed at the median, on the placement and tree of this flow, it left setup 4 ps, TNS
+# 1.4 ns and hold 9 ps less negative before repair than the same stage without it.
+set balance_registers {root u_clock_mux.u_mux/Y percentile 50}
 
 # partition balancing, after the tree is built; the core clock's branches to the nodelets get repeaters
 # at most 40 um apart, as the tree's own buffers are (its 25 and 35 um stages scale 0.52 and 0.56
