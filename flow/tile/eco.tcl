@@ -7,7 +7,7 @@
 # Setup: every combinational cell of the data path of each endpoint below the aim that has a faster flavour
 # takes it (R or L to SL), in rounds, until no endpoint is below the aim or no cell is left to swap.
 # Hold: a swap on a path whose hold slack then falls below the guard, and below what it was before the
-# swaps, is taken back. (A guard on every path below it took back a swap on a path that already missed hold
+# swaps, is taken back, an RVT cell to LVT first. (A guard on every path below it took back a swap on a path that already missed hold
 # by 1.2 ps, and 11 ps of setup with it.)
 
 # in the libraries' time unit, ps
@@ -123,7 +123,7 @@ proc eco_hold_guard {swapped hold_before} {
   global eco_hold_guard eco_paths
   set block [ord::get_db_block]
   set restored 0
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 6} {incr round} {
     set count 0
     foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_paths -endpoint_path_count 1 \
       -slack_max $eco_hold_guard] {
@@ -133,10 +133,19 @@ proc eco_hold_guard {swapped hold_before} {
       }
       foreach inst [path_cells $path_end] {
         set name [$inst getName]
-        if {[dict exists $swapped $name] && [[$inst getMaster] getName] ne [dict get $swapped $name]} {
-          puts [format "hold guard: %s back to %s (%s at %.2f ps)" $name [dict get $swapped $name] $endpoint \
-            [expr {[$path_end slack] * 1e12}]]
-          $inst swapMaster [[ord::get_db] findMaster [dict get $swapped $name]]
+        if {![dict exists $swapped $name]} {
+          continue
+        }
+        set original [dict get $swapped $name]
+        if {[[$inst getMaster] getName] ne $original} {
+          # an RVT cell first steps back to LVT, then to RVT
+          set back $original
+          regsub {_ASAP7_75t_R$} $original {_ASAP7_75t_L} low
+          if {$low ne $original && [[$inst getMaster] getName] ne $low && [[ord::get_db] findMaster $low] ne "NULL"} {
+            set back $low
+          }
+          puts [format "hold guard: %s to %s (%s at %.2f ps)" $name $back $endpoint [expr {[$path_end slack] * 1e12}]]
+          $inst swapMaster [[ord::get_db] findMaster $back]
           incr count
         }
       }
