@@ -7,8 +7,8 @@
 # Setup: every combinational cell of the data path of each endpoint below the aim that has a faster flavour
 # takes it (R or L to SL), in rounds, until no endpoint is below the aim or no cell is left to swap.
 # Hold: a swap on a path whose hold slack then falls below the guard, and below what it was before the
-# swaps, is taken back, an RVT cell to LVT first. (A guard on every path below it took back a swap on a path that already missed hold
-# by 1.2 ps, and 11 ps of setup with it.)
+# swaps, is taken back, an RVT cell to LVT first. (A guard on every path below it took back a swap on a
+# path that already missed hold by 1.2 ps, and 11 ps of setup with it.)
 
 # in the libraries' time unit, ps
 set eco_setup_aim 10.0
@@ -16,15 +16,30 @@ set eco_hold_guard 0.0
 set eco_rounds 6
 set eco_paths 5000
 
-proc eco_extract {} {
-  global out platform_dir corners
+# The routed database is extracted by another session of this stage, started with ECO_EXTRACT naming
+# the parasitics file, which writes it and stops. The extractor orders a database's wires in place, and a
+# DEF written after it had nine M2 paths with short end segments that the GDS stream joined away (sign-off's
+# gds/wires check failed), so the database that this session saves never passes through the extractor.
+if {[info exists ::env(ECO_EXTRACT)]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out/8_eco_before.spef
+  write_spef $::env(ECO_EXTRACT)
+  exit
+}
+
+proc eco_extract {} {
+  global out corners
+  file mkdir $out/logs
+  exec env ECO_EXTRACT=$out/8_eco_before.spef [info nameofexecutable] -exit -no_init -no_splash \
+    -threads $::env(THREADS) flow/lib/eco.tcl > $out/logs/8_eco_extract.log 2>@1
   # one set of extraction rules for all corners, so the extraction is read into each
   foreach corner [dict keys $corners] {
     read_spef -corner $corner $out/8_eco_before.spef
   }
+  # The port budgets follow the clock arrivals of the layout, so the constraints are read again on the
+  # extraction. Read before it, they left a hold path from net_in_valid 16 ps better here than at sign-off.
+  read_constraints
+  set_propagated_clock [all_clocks]
 }
 
 proc faster_master {master} {
@@ -108,26 +123,52 @@ proc eco_setup_swaps {} {
   return $swapped
 }
 
-# {endpoint slack} of the hold paths below the guard
-proc hold_below_guard {} {
-  global eco_hold_guard eco_paths
+# Hold is judged at each corner on its own: at the worst corner alone, swaps on the second tile route
+# took net_in_valid to a write select of the network buffer from meeting hold at SS to -6.4 ps there, and
+# -12.9 ps in shift, while FF stayed the worst. A path from an input port keeps a further margin, since the
+# shift mode's budgets are not read here and left such a path 6.5 ps worse than func at sign-off.
+set eco_port_hold_margin 10.0
+
+proc hold_ends {corner} {
+  global eco_hold_guard eco_port_hold_margin eco_paths
   set found {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_paths -endpoint_path_count 1 \
-    -slack_max $eco_hold_guard] {
-    dict set found [get_full_name [$path_end pin]] [$path_end slack]
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count $eco_paths \
+    -endpoint_path_count 1 -slack_max [expr {$eco_hold_guard + $eco_port_hold_margin}]] {
+    set start [lindex [[$path_end path] pins] 0]
+    set guard [expr {([$start is_top_level_port] ? $eco_hold_guard + $eco_port_hold_margin : $eco_hold_guard) * 1e-12}]
+    if {[$path_end slack] < $guard} {
+      lappend found $path_end
+    }
+  }
+  return $found
+}
+
+# {corner/endpoint slack} of the hold paths below their guard
+proc hold_below_guard {} {
+  global corners
+  set found {}
+  foreach corner [dict keys $corners] {
+    foreach path_end [hold_ends $corner] {
+      dict set found $corner/[get_full_name [$path_end pin]] [$path_end slack]
+    }
   }
   return $found
 }
 
 proc eco_hold_guard {swapped hold_before} {
-  global eco_hold_guard eco_paths
+  global corners
   set block [ord::get_db_block]
   set restored 0
   for {set round 0} {$round < 6} {incr round} {
     set count 0
-    foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_paths -endpoint_path_count 1 \
-      -slack_max $eco_hold_guard] {
-      set endpoint [get_full_name [$path_end pin]]
+    set ends {}
+    foreach corner [dict keys $corners] {
+      foreach path_end [hold_ends $corner] {
+        lappend ends $corner $path_end
+      }
+    }
+    foreach {corner path_end} $ends {
+      set endpoint $corner/[get_full_name [$path_end pin]]
       if {[dict exists $hold_before $endpoint] && [$path_end slack] >= [dict get $hold_before $endpoint] - 0.5e-12} {
         continue
       }
