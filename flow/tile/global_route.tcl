@@ -31,8 +31,7 @@ global_route -end_incremental -congestion_report_file $out/reports/congestion_re
 estimate_parasitics -global_routing
 est::set_parasitics_src placement
 global_route -start_incremental
-# On the second tile route setup read -25.2 ps here and -38.4 ps at sign-off, so repair aims 15 ps above zero.
-repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -setup -repair_tns 100
 repair_hold
 # Timing repair takes buffers out and sizes cells down without regard to slew, so slews are repaired again.
 repair_design -slew_margin 40
