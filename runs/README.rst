@@ -5,7 +5,8 @@ Each row is one run that decided something; its record is the file named in the 
 ideal clocks and estimated wires until a clock tree exists, and from sign-off's extraction once a level is routed.
 Rows r01 to r03 come from the flow of commit cc1ac18 (the last r03 row from commit 84be6e7), r04 and r05 from the flow of
 commit 3c5ba56 (r05 with the constraint change that it records), r06 from the flow of commit 08ce8d1 (its change order with the ECO stage of commit a1c0ded), r07 from that of commit
-b42fd45 and the tie change of commit 3736b22, r08 from commits 1942267 to c611a95 (its record names each), r09 from commits b1ecc78 to 3512e15, r10 from commits 927c4d7 to 144364e.
+b42fd45 and the tie change of commit 3736b22, r08 from commits 1942267 to c611a95 (its record names each), r09 from commits b1ecc78 to 3512e15, r10 from commits 927c4d7 to 144364e, r11 from commits 6113626 to 385b632 (its
+signed-off tile is r10's routed database with the change-order stage of commit 5eb81e1).
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +214,24 @@ b42fd45 and the tie change of commit 3736b22, r08 from commits 1942267 to c611a9
      - sign-off (slack open)
      - -38.4
      - -3,772
+     - -12.9 (func, FF); -10.3 (shift, FF)
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 4,826 (the top's cells)
+   * - r11, third clock stage (top's branches balanced to their median, nodelets 10 ps early)
+     - tile
+     - clock tree (stopped at global route, -90.4 ps)
+     - -77.0
+     - -13,532
+     - -41.9
+     -
+     -
+     -
+   * - r11, change order on the second route (threshold swaps by odb)
+     - tile
+     - sign-off (slack open)
+     - -23.3
+     - -254
      - -12.9 (func, FF); -10.3 (shift, FF)
      - 0
      - 0 router violations, 0 judged DRC markers

@@ -25,8 +25,8 @@ tile,exceptions,12
 tile,hold_slack_ns,-0.012852
 tile,max_delays_ns,1.111
 tile,period_ns,1.111
-tile,power_mw,447.598
-tile,setup_slack_ns,-0.038435
+tile,power_mw,447.662
+tile,setup_slack_ns,-0.023305
 tile,synth_cells,18569
 tile,timed_endpoints,47064
 tile,wire_length_um,298508
