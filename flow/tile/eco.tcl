@@ -200,6 +200,86 @@ proc eco_hold_guard {swapped hold_before} {
   return $restored
 }
 
+# Then repair_timing, on the extraction: setup by sizing alone, at an aim of 10 ps (its buffering stopped
+# with RSZ-0074 while it built trees from the global route, and sizing can stop so too, which ends the
+# pass and keeps its changes), and hold with buffers at a margin of 4 ps. Sign-off times the chains'
+# inputs in func on the core clock, from the registers' mean arrival with no delay, which the flow's
+# constraints leave to the shift clocks; hold repair reads that too, or the chain inputs into nodelet 3
+# kept -12.2 ps at FF. The cells that repair leaves alone are locked while the new ones are legalised.
+# The nets that it touched lost their wires in its incremental global route; they, and the nets of every
+# new or moved cell, are routed again, every other wire kept. On the second route, sizing took setup from
+# -23.3 to -11.5 ps on the extraction before it stopped, and hold repair mended 136 endpoints; with hold
+# repair alone, 481 nets were routed again in 20 minutes to 0 violations (runs/r11).
+set eco_hold_margin 4
+
+proc eco_hold_repair {} {
+  global out hold_margin eco_hold_margin
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  est::set_parasitics_src placement
+  global_route -start_incremental
+  if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning} message]} {
+    puts "setup repair stopped: $message"
+  }
+  report_eco_slack "after setup repair by sizing"
+  set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay [get_ports scan_in*]
+  set hold_margin $eco_hold_margin
+  repair_hold
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] ||
+        [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      dict set touched [$net getName] $net
+      incr unwired
+    }
+  }
+  set destroyed 0
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "hold repair: [expr {[llength [$block getInsts]] - [dict size $before]}] new cells, [dict size $touched] nets\
+    to route ($destroyed wires taken off, $unwired without wires)"
+  global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
+  report_eco_slack "after hold repair, on the extraction and the estimates of new nets"
+  detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1 -drc_report_iter_step 5
+  check_antennas -report_file $out/reports/eco_antennas.rpt
+  global_connect
+}
+
 set unwired_before [unwired_nets]
 eco_extract
 report_eco_slack "before the change order"
@@ -223,4 +303,11 @@ set unwired_after [unwired_nets]
 puts "nets without wires: $unwired_before before, $unwired_after after"
 if {$unwired_after > $unwired_before} {
   error "the change order left [expr {$unwired_after - $unwired_before}] nets without wires"
+}
+
+eco_hold_repair
+set unwired_routed [unwired_nets]
+puts "nets without wires after routing: $unwired_routed"
+if {$unwired_routed > $unwired_before} {
+  error "the change order left [expr {$unwired_routed - $unwired_before}] nets without wires"
 }
