@@ -155,12 +155,56 @@ stamps of those stages hold the stopped third clock stage:
   ps at FF and -8.9 ps at SS, as in r10.
 - ``make measure-fails`` was not run again: no measurement changed since r10, where each rejected its bad input.
 
+Hold repair with routing
+------------------------
+
+The change-order stage of commit 8f11bbc goes on after the swaps: setup repair by sizing, hold repair with
+buffers, the cells left alone locked while the new ones are legalised, and only the nets that lost their wires
+(those that repair touched, and those of new or moved cells) routed again, every other wire kept. Each part was
+first run by hand, in a session of its own, on the stage's saved database of commit 5eb81e1 and its extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part run
+     - On the stage's extraction
+     - Routing
+     - Sign-off
+   * - hold repair alone, margin 4 ps (called r11h)
+     - 125 endpoints, 32 hold buffers; hold -13.3 to +4.0 ps, setup -23.3 ps
+     - 481 nets without wires, routed to 0 violations in about 20 minutes; none left unrouted
+     - ``SIGNOFF OPEN tile`` (28 passed, slack open): setup -23.7 ps (34 endpoints); hold -12.2 ps at FF in
+       func (``scan_in[25]`` into ``u_nodelet3/scan_in[1]``, 7 endpoints), -0.25 ps at FF in shift (2), none at
+       TT or SS; IR 1.169% and 1.138%
+   * - setup by sizing at an aim of 10 ps (stopped with RSZ-0074 while building a tree from the global route),
+       the chain inputs also timed on the core clock, then hold repair
+     - setup -23.3 to -11.5 ps; 136 hold endpoints to +4.0 ps
+     - 535 nets without wires, routed to 0 violations in about 41 minutes; none left unrouted
+     - ``SIGNOFF OPEN tile`` (28 passed, slack open): setup -26.8 ps (``u_nodelet1/egress_data[88]`` to
+       ``ingress_credits[11]``, 27 endpoints, -0.24 ns); hold met in every mode and corner; IR 1.169% and
+       1.138%
+
+The chain inputs into nodelet 3 kept -12.2 ps at FF in r11h because sign-off times them in func on the core
+clock, from the registers' mean arrival with no delay (its default for ports without a budget), while the
+flow's constraints time them on the shift clocks alone; the second run adds that delay in the stage's session
+before hold repair. Own checks on r11h: the top's hold buffers 8.60% (from 8.37%), SLVT 11.85% of the top, flat
+timing setup -27.5 ps, hold -16.6 ps at FF and -0.9 ps at SS in func, -11.6 ps at FF in shift.
+
+The database of the second run is the tile's result of this record, called r11s: ``signoff run
+signoff/tile.toml -j 8 --record --out build/signoff/tile_r11s``, figures in ``runs/signoff.csv`` (447.7 mW, 4,838
+um2 of the top's own cells). Sizing read -11.5 ps on the stage's estimates of the rerouted nets, but -26.8 ps at
+sign-off: the rerouted nets came out longer than estimated. Own checks on r11s, run by hand as above: chain
+check, scan shift simulation (all 36 chains intact, 0 unknown) and reset simulation of the final netlists pass;
+SLVT 11.85% of the top, pass; utilisation 61.29%, 34.63%, 53.96%; the top's hold buffers 8.62% (missed); flat
+timing setup -30.6 ps at SS, hold +0.4 ps at FF and +9.4 ps at SS in func and capture, -12.1 ps at FF in shift
+(missed). Partition skew and the shift-mode drop were not measured again on r11s: its clock tree and grid are
+r10's, and its power differs by 0.02 mW.
+
 What limits the tile now
 ------------------------
 
-Setup: the 31 endpoints left run from ``u_nodelet1/egress_data[88]``, whose path has no cell left to swap; sizing
-or buffering the 52-load select net needs routing again. The pin itself leaves the nodelet 134 ps after the
+Setup: the 27 endpoints left on r11s run from ``u_nodelet1/egress_data[88]``, whose path has no cell left to
+swap; sizing stopped early (RSZ-0074) and buffering the 52-load select net stops the same way. The pin itself leaves the nodelet 134 ps after the
 nodelet's other egress pins, so a nodelet change or a register stage in the switch's ingress would also serve;
 both mean rebuilding a level, and the RTL is frozen unless a report calls for it (this one does).
-Hold: eleven port paths into nodelet 3 and 22 chain inputs of the top at FF need delay on their nets, which the
-swaps cannot give.
+Hold at sign-off is met on r11s. Flat timing still misses hold by 12.1 ps at FF in shift.
