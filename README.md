@@ -92,7 +92,7 @@ Each is a row in `signoff/pending` with its figure; runs/r10 and r11 say what is
   30 ps. The nodelets exchange data with 2,897 of the top's registers, whose clocks spread over 148 ps at SS behind
   the switch's clock gates. Balancing the top's branches to their median (runs/r11) ended the clock stage at
   -77.0 ps of setup and -41.9 ps of hold on estimates, against -49.6 and +2.3 ps, and is off again. The
-  hold-buffer share of the top is 8.37% (limit under 8%).
+  hold-buffer share of the top is 8.62% (limit under 8%).
 - The tile of r11s was made by running the change-order parts, finishing and GDS stages by hand on r10's routed database;
   the committed flow up to routing is r10's again, and a make run of the tile from an empty build folder with it
   has not been run.
