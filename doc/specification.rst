@@ -866,8 +866,9 @@ Budgets
        which have a quarter period from the falling edge of ``scan_clk_odd``, since no tile register runs on it
    * - nodelet ports
      - inside the nodelet, between each port and its register: 431 ps on the memory channel (a cycle less the
-       tile's 450 ps, 200 ps of top wiring and the uncertainty), 400 ps on link and control ports, half the
-       shift period on scan ports; the rest of the period lies outside
+       tile's 450 ps, 200 ps of top wiring and the uncertainty), 400 ps on link and control inputs, 250 ps on
+       link outputs (each leaves a register through its port buffer, and the switch's ingress logic behind
+       them needs the rest), half the shift period on scan ports; the rest of the period lies outside
    * - tile scan ports
      - half the shift period, on the chain's own shift clock; the inputs of the chains on ``scan_clk_even`` and
        every scan output count from the mean clock arrival, the inputs of the chains on ``scan_clk_odd`` from
