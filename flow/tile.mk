@@ -1,4 +1,6 @@
-TILE_THREADS ?= 4
+# The tile's stages run at a pinned thread count, since the router's and resizer's results depend on it;
+# the tile runs of the run records used 12.
+TILE_THREADS ?= 12
 TILE_TOP_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
 
 .PHONY: nodelet-views tile-views tile-synth tile-floorplan tile-pdn tile-gpl tile-place tile-cts tile-grt tile-route \
