@@ -866,7 +866,7 @@ Budgets
        which have a quarter period from the falling edge of ``scan_clk_odd``, since no tile register runs on it
    * - nodelet ports
      - inside the nodelet, between each port and its register: 431 ps on the memory channel (a cycle less the
-       tile's 450 ps, 200 ps of top wiring and the uncertainty), 400 ps on link and control inputs, 250 ps on
+       tile's 450 ps, 200 ps of top wiring and the uncertainty), 400 ps on link and control inputs, 300 ps on
        link outputs (each leaves a register through its port buffer, and the switch's ingress logic behind
        them needs the rest), half the shift period on scan ports; the rest of the period lies outside
    * - tile scan ports

@@ -50,7 +50,7 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
 # Port budgets, derived from the tile's in constraints/nodelet/budgets.sdc: the time outside the nodelet,
 # from the mean clock arrival. Memory ports leave 431 ps inside, link and control inputs 400 ps, link
-# outputs 250 ps, scan ports half the period.
+# outputs 300 ps, scan ports half the period.
 [[timing.port]]
 name = ["mem_*"]
 modes = ["func", "capture"]
@@ -71,7 +71,7 @@ load_ff = 10
 name = ["egress_*", "ingress_*", "relay_*", "cfg_*", "nodelet_id*", "rst_n"]
 modes = ["func", "capture"]
 input_ns = [0.0, 0.681]
-output_ns = [0.0, 0.831]
+output_ns = [0.0, 0.781]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -79,7 +79,7 @@ load_ff = 10
 name = ["egress_*", "ingress_*", "relay_*", "cfg_*", "nodelet_id*", "rst_n"]
 modes = ["shift"]
 input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.65]
+output_ns = [0.0, 4.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

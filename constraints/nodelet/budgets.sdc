@@ -29,15 +29,17 @@ set test_inputs [get_ports {test_mode scan_en}]
 
 # Budgets inside the nodelet, between pin and port register: 431 ps on the memory channel (a cycle less
 # the tile's 450 ps outside, 200 ps of top wiring and the uncertainty), 400 ps on link and control
-# inputs, 250 ps on link outputs, half the period on scan ports. The rest of the period, less
+# inputs, 300 ps on link outputs, half the period on scan ports. The rest of the period, less
 # uncertainty, lies outside. Every link output leaves a register through its port buffer; at 400 ps
 # the routed nodelet let egress_data[88] out 345 ps after the mean clock arrival, and the switch's
-# ingress logic behind it then missed setup at the tile's sign-off by 26.8 ps at SS.
+# ingress logic behind it then missed setup at the tile's sign-off by 26.8 ps at SS. At 250 ps the
+# nodelet's global-route stage left link outputs at -19.9 ps after repair, their registers placed
+# between the flit queue's memory and the port, and its change order could size but not buffer them.
 set data_period [get_property [get_clocks $data_clock] period]
 set data_margin [dict get {clk 30 scan_clk 100} $data_clock]
 set memory_delay [expr {$data_period - $data_margin - 431}]
 set link_delay [expr {$data_period - $data_margin - 400}]
-set link_output_delay [expr {$data_period - $data_margin - 250}]
+set link_output_delay [expr {$data_period - $data_margin - 300}]
 set scan_delay [expr {[get_property [get_clocks $scan_clock] period] / 2}]
 
 # delays from the mean clock arrival at the registers
