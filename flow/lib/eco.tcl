@@ -34,14 +34,22 @@ proc eco_repair_round {} {
   }
   global_route -start_incremental
   repair_design -slew_margin 10
-  # the new route moves slack by some 7 ps either way, so repair aims 10 ps above zero
-  repair_timing -setup -setup_margin 10 -repair_tns 100
+  # The new route moves slack by some 7 ps either way, so repair aims 10 ps above zero. On a nodelet
+  # rebuilt with its link outputs budgeted at 250 ps, this pass stopped at once with RSZ-0074 (the global
+  # route of the net from relay_inner_egress_data[126]'s register reached one of its two loads) while
+  # buffering, and so did a pass that only takes buffers out; then its error is printed and the stage
+  # goes on to the next pass.
+  if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 100} message]} {
+    puts "repair pass stopped: $message"
+  }
   # At that aim the second pass's sign-off kept one port path (cfg_addr[1] to spill_base[0]) at +0.07 ps in
   # func and -0.03 ps in shift, whose constraints this stage does not read; at an aim of 20 ps the repair
   # stopped with RSZ-0074 while buffering from the global route. A further pass of sizing, threshold swaps
-  # and pin swaps alone aims 20 ps above zero. If it stops, its error is printed and the stage goes on
-  # with the first pass's result.
-  if {[catch {repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffering -skip_gate_cloning} message]} {
+  # and pin swaps alone aims 20 ps above zero, with no buffer taken out either, since that move builds
+  # the same trees from the global route. If it stops, its error is printed and the stage goes on with
+  # the first pass's result.
+  if {[catch {repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffering -skip_buffer_removal \
+      -skip_gate_cloning} message]} {
     puts "sizing-only repair pass stopped: $message"
   }
   report_worst_slack -max
