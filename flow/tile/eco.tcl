@@ -201,15 +201,18 @@ proc eco_hold_guard {swapped hold_before} {
 }
 
 # Then repair_timing, on the extraction: setup by sizing alone, at an aim of 10 ps (its buffering stopped
-# with RSZ-0074 while it built trees from the global route, and sizing can stop so too, which ends the
-# pass and keeps its changes), and hold with buffers at a margin of 4 ps. Sign-off times the chains'
+# with RSZ-0074 while it built trees from the global route, and so did its first move of taking a buffer
+# out, before any change, on the second route; so no buffer is taken out either, and if sizing still
+# stops, the pass ends and keeps its changes), and hold with buffers at a margin of 4 ps. Sign-off times the chains'
 # inputs in func on the core clock, from the registers' mean arrival with no delay, which the flow's
 # constraints leave to the shift clocks; hold repair reads that too, or the chain inputs into nodelet 3
 # kept -12.2 ps at FF. The cells that repair leaves alone are locked while the new ones are legalised.
 # The nets that it touched lost their wires in its incremental global route; they, and the nets of every
-# new or moved cell, are routed again, every other wire kept. On the second route, sizing took setup from
-# -23.3 to -11.5 ps on the extraction before it stopped, and hold repair mended 136 endpoints; with hold
-# repair alone, 481 nets were routed again in 20 minutes to 0 violations (runs/r11).
+# new or moved cell, are routed again, every other wire kept. On the second route, the sizing pass that
+# still took buffers out stopped before its first change, yet the stage then reported setup at -11.5 ps
+# against -23.3 ps before it (sign-off: -26.8 ps), so the stage's own figures after repair are estimates
+# and sign-off's are the ones that count; hold repair mended 136 endpoints; with hold repair alone, 481
+# nets were routed again in 20 minutes to 0 violations (runs/r11).
 set eco_hold_margin 4
 
 proc eco_hold_repair {} {
@@ -221,7 +224,8 @@ proc eco_hold_repair {} {
   }
   est::set_parasitics_src placement
   global_route -start_incremental
-  if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning} message]} {
+  if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_buffer_removal \
+      -skip_gate_cloning} message]} {
     puts "setup repair stopped: $message"
   }
   report_eco_slack "after setup repair by sizing"
