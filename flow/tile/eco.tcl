@@ -215,6 +215,77 @@ proc eco_hold_guard {swapped hold_before} {
 # nets were routed again in 20 minutes to 0 violations (runs/r11).
 set eco_hold_margin 4
 
+# Drivers over their slew limit on the extraction take the next drive strength of their cell, in
+# rounds: on the second route with a rebuilt nodelet's views, 37 top inverters sized for the old
+# nodelet's input pins (2 to 3 fF) drove pins of 17 to 24 fF at up to 409 ps against 320. Each keeps its
+# net, whose wire is then routed again with the other touched nets.
+set eco_slew_rounds 4
+
+proc larger_master {master} {
+  if {![regexp {^(.+)x(p?)(\d+)(f?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> root point drive strong flavour]} {
+    return ""
+  }
+  set now [expr {$point eq "p" ? "0.$drive" : $drive}]
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {![regexp {^(.+)x(p?)(\d+)(f?)_ASAP7_75t_(R|L|SL)$} [$candidate getName] -> c_root c_point c_drive c_strong c_flavour]} {
+        continue
+      }
+      set drive_value [expr {$c_point eq "p" ? "0.$c_drive" : $c_drive}]
+      if {$c_root eq $root && $c_flavour eq $flavour && $drive_value > $now &&
+          ($best eq "" || $drive_value < $best_drive)} {
+        set best $candidate
+        set best_drive $drive_value
+      }
+    }
+  }
+  return $best
+}
+
+proc slew_violators {} {
+  sta::with_output_to_variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+(-[0-9.e]+) \(VIOLATED\)} $line -> pin slack]} {
+      dict set pins $pin $slack
+    }
+  }
+  return [dict keys $pins]
+}
+
+proc eco_slew_sizing {} {
+  global eco_slew_rounds
+  set sized 0
+  for {set round 0} {$round < $eco_slew_rounds} {incr round} {
+    set pins [slew_violators]
+    set count 0
+    foreach name $pins {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set larger [larger_master [$inst getMaster]]
+      if {$larger eq ""} {
+        continue
+      }
+      replace_cell [get_cells [get_full_name [$pin instance]]] [$larger getName]
+      incr count
+    }
+    puts "slew round $round: [llength $pins] pins over their limit, $count drivers sized up"
+    incr sized $count
+    if {!$count} {
+      break
+    }
+  }
+  return $sized
+}
+
 proc eco_hold_repair {} {
   global out hold_margin eco_hold_margin
   set block [ord::get_db_block]
@@ -222,6 +293,7 @@ proc eco_hold_repair {} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  eco_slew_sizing
   est::set_parasitics_src placement
   global_route -start_incremental
   if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_buffer_removal \
@@ -230,6 +302,11 @@ proc eco_hold_repair {} {
   }
   report_eco_slack "after setup repair by sizing"
   set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay [get_ports scan_in*]
+  # In shift, the network inputs and the even memory channels' inputs are timed on scan_clk_even from
+  # its mean arrival with no delay; hold repair reads that too, or net_in_data[76] kept -0.02 ps at FF
+  # in shift at sign-off (second route, rebuilt nodelet).
+  set_input_delay {*}[at_mean_arrival scan_clk_even] -min 0 -add_delay \
+    [get_ports -filter "direction == input" {net_in_* net_out_credit net_out_rx_init mem0_* mem2_*}]
   set hold_margin $eco_hold_margin
   repair_hold
   set locked {}
