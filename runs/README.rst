@@ -6,7 +6,8 @@ ideal clocks and estimated wires until a clock tree exists, and from sign-off's 
 Rows r01 to r03 come from the flow of commit cc1ac18 (the last r03 row from commit 84be6e7), r04 and r05 from the flow of
 commit 3c5ba56 (r05 with the constraint change that it records), r06 from the flow of commit 08ce8d1 (its change order with the ECO stage of commit a1c0ded), r07 from that of commit
 b42fd45 and the tie change of commit 3736b22, r08 from commits 1942267 to c611a95 (its record names each), r09 from commits b1ecc78 to 3512e15, r10 from commits 927c4d7 to 144364e, r11 from commits 6113626 to 385b632 (its
-signed-off tiles are r10's routed database with the change-order stages of commits 5eb81e1 and 8f11bbc).
+signed-off tiles are r10's routed database with the change-order stages of commits 5eb81e1 and 8f11bbc), r12 from commits 1c6cfa2 to 9fbfc5c and the commit of its record (its tile is r10's routed database with
+the change-order stage of that commit and the nodelet rebuilt by make).
 
 .. list-table::
    :header-rows: 1
@@ -245,3 +246,39 @@ signed-off tiles are r10's routed database with the change-order stages of commi
      - 0
      - 0 router violations, 0 judged DRC markers
      - 4,838 (the top's cells)
+   * - r12, nodelet link outputs at 250 ps
+     - nodelet
+     - change order (stopped: RSZ-0074, setup -17.3 ps)
+     - -22.5
+     -
+     - -23.8
+     - 0
+     -
+     -
+   * - r12, nodelet link outputs at 300 ps
+     - nodelet
+     - sign-off (SIGNOFF PASS)
+     - +11.4
+     - 0
+     - +4.7
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - 5,148 (61.5%)
+   * - r12a, second route with the rebuilt nodelet's views
+     - tile
+     - sign-off (stopped after slack, electrical and macros)
+     - met
+     - 0
+     - -0.02 (shift, FF)
+     - 0
+     - 0 router violations
+     -
+   * - r12, the same with slew sizing, shift budgets in hold repair and the current abstract
+     - tile
+     - sign-off (SIGNOFF PASS)
+     - +15.6
+     - 0
+     - +2.6
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 4,846 (the top's cells)

@@ -2,31 +2,31 @@ name,figure,value
 nodelet,bench_cycles_per_context,5
 nodelet,bench_workload_end_ns,7676.7
 nodelet,bench_workload_start_ns,989.1
-nodelet,cell_area_um2,5123.57
+nodelet,cell_area_um2,5147.66
 nodelet,core_area_um2,14313.8
 nodelet,die_area_um2,14845.9
 nodelet,excepted_endpoints,0
 nodelet,exceptions,6
-nodelet,hold_slack_ns,0.008336
+nodelet,hold_slack_ns,0.004717
 nodelet,period_ns,1.111
-nodelet,power_mw,105.868
-nodelet,setup_slack_ns,0.012255
+nodelet,power_mw,105.99
+nodelet,setup_slack_ns,0.011436
 nodelet,synth_cells,29896
 nodelet,timed_endpoints,40458
-nodelet,wire_length_um,358854
+nodelet,wire_length_um,366730
 tile,bench_cycles_per_context,5
 tile,bench_workload_end_ns,7676.7
 tile,bench_workload_start_ns,989.1
-tile,cell_area_um2,4839.25
+tile,cell_area_um2,4845.91
 tile,core_area_um2,75136.8
 tile,die_area_um2,78709.1
 tile,excepted_endpoints,6
 tile,exceptions,12
-tile,hold_slack_ns,0.001456
+tile,hold_slack_ns,0.002603
 tile,max_delays_ns,1.111
 tile,period_ns,1.111
-tile,power_mw,447.676
-tile,setup_slack_ns,-0.026829
+tile,power_mw,448.212
+tile,setup_slack_ns,0.015624
 tile,synth_cells,18569
 tile,timed_endpoints,47064
-tile,wire_length_um,298754
+tile,wire_length_um,298909
