@@ -6,8 +6,8 @@ ideal clocks and estimated wires until a clock tree exists, and from sign-off's 
 Rows r01 to r03 come from the flow of commit cc1ac18 (the last r03 row from commit 84be6e7), r04 and r05 from the flow of
 commit 3c5ba56 (r05 with the constraint change that it records), r06 from the flow of commit 08ce8d1 (its change order with the ECO stage of commit a1c0ded), r07 from that of commit
 b42fd45 and the tie change of commit 3736b22, r08 from commits 1942267 to c611a95 (its record names each), r09 from commits b1ecc78 to 3512e15, r10 from commits 927c4d7 to 144364e, r11 from commits 6113626 to 385b632 (its
-signed-off tiles are r10's routed database with the change-order stages of commits 5eb81e1 and 8f11bbc), r12 from commits 1c6cfa2 to 9fbfc5c and the commit of its record (its tile is r10's routed database with
-the change-order stage of that commit and the nodelet rebuilt by make).
+signed-off tiles are r10's routed database with the change-order stages of commits 5eb81e1 and 8f11bbc), r12 from commits 1c6cfa2 to b975c61 (its tile is r10's routed database with
+the change-order stage of commit b975c61 and the nodelet rebuilt by make).
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 The nodelet's link-output budget, the rebuilt nodelet, and the tile signed off on the second route
 ================================================================================================
 
-Runs of commits 1c6cfa2 to 9fbfc5c and of the commit that adds this record, on the machine of runs/r10. Slack is
+Runs of commits 1c6cfa2 to b975c61, on the machine of runs/r10. Slack is
 at SS unless a corner is named; "on the extraction" means the change-order stage's own extraction of the routed
 database, read in its own session. Databases and logs are not kept in the repository.
 
@@ -92,7 +92,7 @@ itself.
        (``net_in_data[76]`` to a network-buffer entry, 1 endpoint); slew over 320 ps at 37 pins (top INVx1
        drivers of the nodelets' grown input pins, up to 409 ps); ``macros``: the database keeps the nodelet's
        abstract of r10, which differs from the current one in its obstructions
-   * - r12 (the commit of this record)
+   * - r12 (commit b975c61)
      - the same swaps; 37 drivers over their slew limit sized up one step; hold repair with the shift mode's
        network and even memory input budgets: 566 endpoints, 192 new cells, 460 nets routed again to 0
        violations, none left without wires

@@ -35,7 +35,7 @@ causes.
 RTL freeze: the RTL of commit 84be6e7 is frozen. Later RTL changes need a reason from a report, a review or a
 failing test; none has been made since (the tile's bench changed in commit 927c4d7, for a failing gate-level run).
 The figures below come from runs/r12 (nodelet rebuilt by the flow of commit 9439ad1; tile from r10's route with
-the change order of this record's commit), unless a row names another run. The nodelet's layout picture and drop
+the change order of commit b975c61), unless a row names another run. The nodelet's layout picture and drop
 maps are still those of runs/r09 and r06; the tile's drop maps are those of r12, its picture that of r10 (the
 placement and routing of r12 are r10's but for the change order's cells).
 
