@@ -9,7 +9,7 @@ RTL_NODELET := $(sort $(wildcard rtl/nodelet/*.sv))
 RTL_TILE := $(sort $(wildcard rtl/tile/*.sv))
 SIM_MODELS := $(sort $(wildcard sim/macros/*.v)) sim/cells/asap7_cells.v
 
-.PHONY: all lint bench model hop xreset xreset-fails ci signoff-ci early check-floorplan-gpl check-chains-gpl signoff clean
+.PHONY: all lint bench model hop xreset xreset-fails formal formal-fails ci signoff-ci early check-floorplan-gpl check-chains-gpl signoff clean
 
 all: ci
 
@@ -34,6 +34,13 @@ xreset:
 
 xreset-fails:
 	sh tests/xreset/run.sh fails
+
+# proofs that the mutants which sign-off leaves undecided change no output; formal-fails shows each failing
+formal:
+	sh tests/formal/run.sh
+
+formal-fails:
+	sh tests/formal/run.sh fails
 
 # the checks that run on every landing
 signoff-ci:
@@ -60,7 +67,7 @@ check-chains-gpl: build/nodelet/4_gpl.odb
 	$(MAKE) check-chains check-chains-fails LEVEL=nodelet CHAIN_STAGE=4_gpl \
 	  CHAIN_DEFINITIONS=build/nodelet/scan_chains.json
 
-ci: lint hop xreset signoff-ci nodelet-gpl check-floorplan-gpl check-chains-gpl early
+ci: lint hop xreset formal formal-fails signoff-ci nodelet-gpl check-floorplan-gpl check-chains-gpl early
 
 # Every level from the RTL to GDS and its hand-off views, then the whole sign-off run of the nodelet and
 # of the tile, each recorded in runs/signoff.csv, and the project's own checks. Every check runs, and

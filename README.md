@@ -56,7 +56,7 @@ placement and routing of r12 are r10's but for the change order's cells).
 | Partition skew | 30 ps at each boundary and corner | routed tile: core clock up to 101.1 ps at SS (nodelet 2) and 66.7 ps at FF, shift clocks up to 47.1 ps at SS (nodelet 1); missed (the tree of r10, balanced against r10's nodelet); the top's own registers spread over 141 ps at SS | r12, `make measure-clock-skew` |
 | Scan | 8 chains a nodelet, 4 in the top, within 2% | nodelet 8 chains of 713 and 714 (0.14%); top 4 of 1,660; all 36 tile chains whole on the final tile | r12, `make check-chains` (tile: its script run by hand) |
 | Scan shift | every chain shifts, captures and unloads | nodelet netlist: 8 chains shift intact, capture changes 22 to 279 bits a chain, 0 unknown; tile netlists: all 36 chains shift intact, 0 unknown | r12, `make scan-sim` (tile: its script run by hand) |
-| Mutants | 26 of 30 and 14 of 20 in control | nodelet 30 of 30 and 20 of 20, tile 29 of 30 and 19 of 20 | `signoff --only mutants` (CI) |
+| Mutants | 26 of 30 and 14 of 20 in control | nodelet 30 of 30 and 20 of 20, tile 29 of 30 and 19 of 20; both tile survivors proved to change no output (`make formal`) | `signoff --only mutants` (CI), `make formal` (CI) |
 | Coverage | 90% of lines and branches | nodelet 99.7% and 99.8%, tile 99.8% and 99.8% | `signoff --only coverage` (CI) |
 | DRC, LVS, routing | clean | nodelet and tile clean (0 router markers, no judged DRC marker; LVS traced to cell pins, the kit has no deck) | r12, sign-off |
 | CI | within 180 minutes | `.ci/run` passed on clean clones in 14.6 minutes and 13.9 minutes at 8 threads | commits 9439ad1 and a5bb7cc (later commits change documents only) |
@@ -83,6 +83,16 @@ placement and routing of r12 are r10's but for the change order's cells).
   simulation of the final netlists, SLVT share, utilisation, shift-mode drop and drop maps of both modes pass;
   every measurement failed on its bad input in runs/r10 (`make measure-fails`), and none of their scripts has
   changed since.
+- The two mutants that survive at the tile (29 of 30 and 19 of 20), whose proofs sign-off leaves undecided,
+  change no output: `make formal` proves it by k-induction on miters of the original and the mutated RTL
+  (`tests/formal`), and `make formal-fails` shows each proof failing on a nearby mutant that does change an
+  output. `read_enable` of nodelet 0's high ingress queue stuck at 1 is proved on both copies of the queue, the
+  unpacker and the spill wired as in the nodelet, with every other input free and the queue's memory replaced
+  by a free word shared by both copies; `!reading` stuck at 1 in the unpacker's `start_spill` is proved on the
+  unpacker alone. Both proofs start from any state that a reset or an all-zero start gives. From a power-up
+  state with `reading` set and `s1_valid` clear, which no reset leaves, the second mutant does change
+  `row_slot` for a while (`tests/formal/run.sh power-up` shows the trace). No bench can tell either mutant
+  from the design, so neither has a better test.
 
 ### Open
 Each is a row in `signoff/pending` with its figure; runs/r10 to r12 say what is known of each cause.
@@ -98,9 +108,6 @@ Each is a row in `signoff/pending` with its figure; runs/r10 to r12 say what is 
   The tree is r10's, balanced against the old nodelet's insertion delay; the top's own registers spread over
   141 ps at SS behind the switch's clock gates, and balancing them to their median (runs/r11) lost setup and
   hold at the clock stage. The hold-buffer share of the top is 8.74% (limit under 8%).
-- Two mutants survive at the tile (29 of 30 and 19 of 20, above the bars): `read_enable` of nodelet 0's high
-  ingress queue stuck at 1, and `!reading` stuck at 1 in `context_unpacker`; no better test has been written
-  for them yet.
 - The cell counts are over plan at both levels, with nothing added or cut to move them.
 - THREADS is 16, the value in the accepted range nearest the planned size; at 16 threads the five-cycle rate holds
   for load-driven migration only while the memory latency stays under about 50 cycles (an estimate; see the
@@ -109,18 +116,19 @@ Each is a row in `signoff/pending` with its figure; runs/r10 to r12 say what is 
 ## Building and testing
 
 Tools the project needs, all used where they are installed: `signoff` (the sign-off command), Yosys with read_slang,
-OpenROAD with OpenSTA, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), and
+OpenROAD with OpenSTA, Verilator, Icarus Verilog, SymbiYosys with Yices (`make formal`), KLayout's Python module (`$PYTHON_EXE`), and
 OpenROAD-flow-scripts' ASAP7 platform under `$FLOW_HOME`. `make model` also needs Debian's `rumur` and a C compiler.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, as `.ci/run` calls them: lint, hop bench, four-state reset simulation, signoff `lock,design,bench,coverage,mutants` at both levels, the nodelet through global placement with the floorplan and chain checks, signoff `--early` at both levels |
+| `make ci` | the landing checks, as `.ci/run` calls them: lint, hop bench, four-state reset simulation, the mutant proofs and their failing cases, signoff `lock,design,bench,coverage,mutants` at both levels, the nodelet through global placement with the floorplan and chain checks, signoff `--early` at both levels |
 | `make signoff` | every level from the RTL to GDS and its hand-off views, the whole sign-off run of the nodelet and then the tile (recorded in `runs/signoff.csv`), and the project's own checks |
 | `make views` | the hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, chain definitions |
 | `make nodelet-gds`, `make tile-gds` | each level to GDS; a stage reruns when the content of its inputs changes |
 | `make measure` | SLVT share, hold-buffer area, utilization, partition skew and insertion delay, flat timing in every mode and corner, shift-mode IR drop and the IR maps; `make measure-fails` shows each failing on a bad input |
 | `make check-chains LEVEL=...`, `make scan-sim LEVEL=...` | the chain check and the scan shift simulation of a level; `-fails` targets and `make scan-rule-fails` show them failing |
 | `make xreset`, `make xreset-synth`, `make xreset-final` | the four-state reset simulation on the RTL, the synthesised and the final netlists |
+| `make formal`, `make formal-fails` | the proofs that the tile's surviving mutants change no output, and each proof failing on a mutant that does |
 | `make hop`, `make lint`, `make model` | the hop-latency bench, Verilator lint, the Murphi models |
 | `scripts/reuse_route/run.sh` | by hand, not part of make: the tile's change order, finishing, GDS and views on a routed tile of an earlier nodelet release, with the tile database read again against the current nodelet abstract (runs/r12) |
 
