@@ -118,11 +118,12 @@ build/$(1)/7_grt.odb: build/$(1)/7_grt.stamp
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(3) $$(GRT_SCRIPT_$(1)))
 
 build/$(1)/7_route.stamp: FORCE | build/$(1)/7_grt.odb
-	$$(call stamp,build/$(1)/7_grt.odb flow/lib/detail_route.tcl $(FLOW_COMMON) $(2))
+	$$(call stamp,build/$(1)/7_grt.odb $(or $(wildcard flow/$(1)/detail_route.tcl),flow/lib/detail_route.tcl) \
+	  $(FLOW_COMMON) $(2))
 
 build/$(1)/7_route.odb: build/$(1)/7_route.stamp
 	$$(call run_stage,$(1),7_route,LEVEL=$(1) OUT_DIR=build/$(1) THREADS=$(3) IN=build/$(1)/7_grt.odb \
-	  $(OPENROAD) -exit -no_init -no_splash -threads $(3) flow/lib/detail_route.tcl)
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(3) $(or $(wildcard flow/$(1)/detail_route.tcl),flow/lib/detail_route.tcl))
 
 build/$(1)/8_eco.stamp: FORCE | build/$(1)/7_route.odb
 	$$(call stamp,build/$(1)/7_route.odb flow/lib/eco.tcl flow/$(1)/eco.tcl $(FLOW_COMMON) $(2) \
