@@ -12,8 +12,9 @@ if {![grt::have_routes]} {
 
 # The router's passes end before its stubborn-tile passes. On the tile those grew past the machine's
 # 47 GB within one pass and were killed, with 47 markers between M3 signal wires and the supply via
-# stacks left since the seventh pass.
-set route_passes 9
+# stacks left since the seventh pass. The router runs the pass numbered -droute_end_iter too, so 8 ends
+# with the last pass on the guides' tiles.
+set route_passes 8
 detailed_route -output_drc $out/reports/route_drc.rpt -output_maze $out/reports/route_maze.log -verbose 1 \
   -drc_report_iter_step 5 -droute_end_iter $route_passes
 
