@@ -7,7 +7,8 @@ Rows r01 to r03 come from the flow of commit cc1ac18 (the last r03 row from comm
 commit 3c5ba56 (r05 with the constraint change that it records), r06 from the flow of commit 08ce8d1 (its change order with the ECO stage of commit a1c0ded), r07 from that of commit
 b42fd45 and the tie change of commit 3736b22, r08 from commits 1942267 to c611a95 (its record names each), r09 from commits b1ecc78 to 3512e15, r10 from commits 927c4d7 to 144364e, r11 from commits 6113626 to 385b632 (its
 signed-off tiles are r10's routed database with the change-order stages of commits 5eb81e1 and 8f11bbc), r12 from commits 1c6cfa2 to b975c61 (its tile is r10's routed database with
-the change-order stage of commit b975c61 and the nodelet rebuilt by make).
+the change-order stage of commit b975c61 and the nodelet rebuilt by make), r13 from commits 77334c9 to 08a48a9 (the tile
+by make from synthesis on r12's nodelet).
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +283,21 @@ the change-order stage of commit b975c61 and the nodelet rebuilt by make).
      - 0
      - 0 router violations, 0 judged DRC markers
      - 4,846 (the top's cells)
+   * - r13, tile by make from synthesis (global route)
+     - tile
+     - global route
+     - -33.8
+     - -1,750
+     - +5.0
+     - 0
+     -
+     - 4,717 (the top's cells)
+   * - r13, the same, detailed route
+     - tile
+     - detailed route (killed for memory in the ninth pass)
+     -
+     -
+     -
+     - 0
+     - 47 router markers on M3 after eight passes
+     -

@@ -26,8 +26,11 @@ with setup +11.4 ps and hold +4.7 ps at their worst over func, shift and capture
 (VDD) and 0.487% (VSS). The tile of r12 is the second route of runs/r10 put through the committed change-order,
 finishing and GDS stages and read again with the rebuilt nodelet's abstract, each step run by hand
 (`scripts/reuse_route`); it passes with setup +15.6 ps, hold +2.6 ps, IR drop 1.169% and 1.138% against 1.6%,
-DRC, LVS, routing, macros, clocks and the gate-level runs among its 29 checks. A make run of the tile from an
-empty build folder with the committed flow has not been run. The project's own checks miss the hold-buffer share
+DRC, LVS, routing, macros, clocks and the gate-level runs among its 29 checks. A make run of the tile from
+synthesis with the committed flow (runs/r13) has not reached its end: its detailed route held 47 markers on M3
+and was killed for memory, and the bounded route that followed, which routes the marked nets again, ended its
+first round with 55 and was stopped. The
+project's own checks miss the hold-buffer share
 of the top (8.74%), partition skew (up to 101.1 ps against 30), and flat timing's hold at FF in shift (-6.9 ps;
 setup is met). Each miss, and the hand-made tile, is a row in `signoff/pending`; runs/r12 gives the figures and
 causes.
@@ -59,7 +62,7 @@ placement and routing of r12 are r10's but for the change order's cells).
 | Mutants | 26 of 30 and 14 of 20 in control | nodelet 30 of 30 and 20 of 20, tile 29 of 30 and 19 of 20; both tile survivors proved to change no output (`make formal`) | `signoff --only mutants` (CI), `make formal` (CI) |
 | Coverage | 90% of lines and branches | nodelet 99.7% and 99.8%, tile 99.8% and 99.8% | `signoff --only coverage` (CI) |
 | DRC, LVS, routing | clean | nodelet and tile clean (0 router markers, no judged DRC marker; LVS traced to cell pins, the kit has no deck) | r12, sign-off |
-| CI | within 180 minutes | `.ci/run` passed on clean clones in 14.6 minutes and 13.9 minutes at 8 threads | commits 9439ad1 and a5bb7cc (later commits change documents only) |
+| CI | within 180 minutes | `.ci/run` passed on clean clones in 14.6 and 13.9 minutes at 8 threads; `make ci THREADS=3` (the same targets, with the mutant proofs) passed on a clean clone in an empty environment in 23 minutes | commits 9439ad1 and a5bb7cc; 08a48a9 (later commits change documents only) |
 
 ### Closed
 - Specification, interface, review table; Murphi models of the messages and of the six-stage pipeline as built
@@ -95,13 +98,17 @@ placement and routing of r12 are r10's but for the change order's cells).
   from the design, so neither has a better test.
 
 ### Open
-Each is a row in `signoff/pending` with its figure; runs/r10 to r12 say what is known of each cause.
+Each is a row in `signoff/pending` with its figure; runs/r10 to r13 say what is known of each cause.
 - The tile of r12 was made by hand: the committed change-order, finishing and GDS stages run on r10's routed
   tile with the rebuilt nodelet's views, and the finished database read again through DEF with the rebuilt
   nodelet's abstract (`scripts/reuse_route`, written down after the run from its commands and not run itself).
-  A make run of the tile from an empty build folder, which rebuilds it from synthesis on the rebuilt nodelet
-  (about 3.5 hours at 12 threads before sign-off), has not been run, so `make signoff` has not been seen to
-  reproduce the signed-off tile.
+  `make signoff` has not been seen to reproduce the signed-off tile. Its run from synthesis on the rebuilt
+  nodelet (runs/r13) balanced the partitions' clock pins to within 27.7 ps of the top's registers at both
+  corners (estimates) and reached global route with no overflow and setup -33.8 ps. The stock detailed route
+  then held 47 M3 markers between signal wires and the grid's via stacks from its seventh pass and was killed
+  for memory (49 GB) in its ninth. The tile's own route (`flow/tile/detail_route.tcl`) stops before those passes
+  and routes the marked nets again; in its first try one such round left 55 markers, and the run was stopped
+  in the second. The cause of the markers is not yet found.
 - Flat timing hold: -6.9 ps at FF in shift (`mem2_rsp_data[41]` and `scan_in[21]` into nodelet 2); sign-off's
   hold, with the nodelet's views, is met.
 - Partition skew on the routed tile: up to 101.1 ps at SS in func (nodelet 2) and 47.1 ps in shift against 30 ps.
