@@ -20,7 +20,7 @@ and the tile's in both modes from runs/r12 (`runs/tile_ir_func.png`, `runs/tile_
 ## Status
 
 **Both levels pass their whole sign-off run (`SIGNOFF PASS nodelet`, `SIGNOFF PASS tile`, runs/r12); the tile's
-result was made by hand on an earlier route, and four of the project's own checks still miss.** The nodelet was
+result was made by hand on an earlier route, and three of the project's own checks still miss.** The nodelet was
 rebuilt by make with its link outputs budgeted 300 ps inside it (from 400 ps; runs/r12 gives the cause) and passes
 with setup +11.4 ps and hold +4.7 ps at their worst over func, shift and capture at SS, TT and FF, IR drop 0.455%
 (VDD) and 0.487% (VSS). The tile of r12 is the second route of runs/r10 put through the committed change-order,
