@@ -103,4 +103,4 @@ What r13 leaves open
   signed-off tile is still r12's.
 - Hold buffers: 7.14% at global route, before the change order adds its own.
 - CI: ``make ci THREADS=3`` passed on a clean clone of commit 08a48a9 under an empty environment in 23 minutes
-  (3 threads, beside the route); ``.ci/run`` itself, at 8 threads, was not run on it.
+  (3 threads, beside the route), and ``.ci/run`` passed on a clean clone of commit 7c305d6 in 13.6 minutes.

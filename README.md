@@ -62,7 +62,7 @@ placement and routing of r12 are r10's but for the change order's cells).
 | Mutants | 26 of 30 and 14 of 20 in control | nodelet 30 of 30 and 20 of 20, tile 29 of 30 and 19 of 20; both tile survivors proved to change no output (`make formal`) | `signoff --only mutants` (CI), `make formal` (CI) |
 | Coverage | 90% of lines and branches | nodelet 99.7% and 99.8%, tile 99.8% and 99.8% | `signoff --only coverage` (CI) |
 | DRC, LVS, routing | clean | nodelet and tile clean (0 router markers, no judged DRC marker; LVS traced to cell pins, the kit has no deck) | r12, sign-off |
-| CI | within 180 minutes | `.ci/run` passed on clean clones in 14.6 and 13.9 minutes at 8 threads; `make ci THREADS=3` (the same targets, with the mutant proofs) passed on a clean clone in an empty environment in 23 minutes | commits 9439ad1 and a5bb7cc; 08a48a9 (later commits change documents only) |
+| CI | within 180 minutes | `.ci/run` passed on a clean clone in an empty environment in 13.6 minutes at 8 threads, with the mutant proofs | commit 7c305d6 (later commits change documents only) |
 
 ### Closed
 - Specification, interface, review table; Murphi models of the messages and of the six-stage pipeline as built
