@@ -71,22 +71,39 @@ ci: lint hop xreset formal formal-fails signoff-ci nodelet-gpl check-floorplan-g
 
 # Every level from the RTL to GDS and its hand-off views, then the whole sign-off run of the nodelet and
 # of the tile, each recorded in runs/signoff.csv, and the project's own checks. Every check runs, and
-# the target fails at the end if any did.
+# the target fails at the end if any did. Each check waits only for what it reads, so that with
+# make -j the nodelet's sign-off run and checks go on beside the tile's flow; the measurements read
+# both runs' drop analyses. SIGNOFF_THREADS_nodelet and SIGNOFF_THREADS_tile set each run's threads.
 OWN_CHECKS := hop xreset xreset-synth xreset-final measure \
   check-chains.nodelet check-chains.tile scan-sim.nodelet scan-sim.tile
+SIGNOFF_THREADS ?= $(THREADS)
+OWN_RESULTS := build/own_checks
 
-signoff: views
-	-$(SIGNOFF) run signoff/nodelet.toml -j $(THREADS) --record --out build/signoff/nodelet
-	-$(SIGNOFF) run signoff/tile.toml -j $(THREADS) --record --out build/signoff/tile
+.PHONY: signoff-nodelet signoff-tile $(addprefix own-,$(OWN_CHECKS))
+
+signoff-nodelet: $(HANDOFF_nodelet)
+signoff-tile: views
+signoff-nodelet signoff-tile: signoff-%:
+	-$(SIGNOFF) run signoff/$*.toml -j $(or $(SIGNOFF_THREADS_$*),$(SIGNOFF_THREADS)) --record --out build/signoff/$*
+
+own-check-chains.nodelet own-scan-sim.nodelet: $(HANDOFF_nodelet)
+own-xreset-synth own-xreset-final own-check-chains.tile own-scan-sim.tile: views
+own-measure: signoff-nodelet signoff-tile
+$(addprefix own-,$(OWN_CHECKS)): own-%:
+	@mkdir -p $(OWN_RESULTS); rm -f $(OWN_RESULTS)/$*.result; \
+	check=$*; target=$${check%%.*}; level=$${check#*.}; [ "$$level" = "$$check" ] && level=nodelet; \
+	if $(MAKE) $$target LEVEL=$$level > build/$$check.log 2>&1; then result="PASS $$check"; \
+	else result="FAIL $$check (build/$$check.log)"; fi; echo "$$result" | tee $(OWN_RESULTS)/$$check.result
+
+signoff: signoff-nodelet signoff-tile $(addprefix own-,$(OWN_CHECKS))
 	@status=0; for check in $(OWN_CHECKS); do \
-	  target=$${check%%.*}; level=$${check#*.}; [ "$$level" = "$$check" ] && level=nodelet; \
-	  if $(MAKE) $$target LEVEL=$$level > build/$$check.log 2>&1; then echo "PASS $$check"; \
-	  else echo "FAIL $$check (build/$$check.log)"; status=1; fi; \
+	  result=$$(cat $(OWN_RESULTS)/$$check.result 2>/dev/null); \
+	  echo "$${result:-FAIL $$check (no result)}"; case "$$result" in "PASS "*) ;; *) status=1;; esac; \
 	done; \
 	for level in nodelet tile; do \
 	  verdict=$$($(PYTHON_EXE) -c "import json,sys; print(json.load(open(sys.argv[1]))['verdict'])" \
 	    build/signoff/$$level/report.json 2>/dev/null); \
-	  echo "$$verdict signoff $$level"; [ "$$verdict" = PASS ] || status=1; \
+	  echo "$${verdict:-NONE} signoff $$level"; [ "$$verdict" = PASS ] || status=1; \
 	done; exit $$status
 
 clean:

@@ -356,7 +356,8 @@ proc eco_hold_repair {} {
     to route ($destroyed wires taken off, $unwired without wires)"
   global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
   report_eco_slack "after hold repair, on the extraction and the estimates of new nets"
-  detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1 -drc_report_iter_step 5
+  # ends before the router's stubborn-tile passes, as the tile's detailed route does (flow/tile/detail_route.tcl)
+  detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1 -drc_report_iter_step 5 -droute_end_iter 8
   check_antennas -report_file $out/reports/eco_antennas.rpt
   global_connect
 }

@@ -19,8 +19,12 @@ foreach layer {M7 M8 M9} {
   }
 }
 add_pdn_connect -grid core -layers {M1 M2}
-# the stacks' default V6 arrays stand 34 nm apart, against the deck's 45
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+# The stacks' default V6 arrays stand 34 nm apart, against the deck's 45. Each stack is two cuts wide:
+# with as many cuts as the 0.544 um strap holds, every stack left a 0.50 um pad on M3 (14 of the
+# layer's 36 nm tracks) at each rail, and a detailed route of the tile kept 47 M3 markers between
+# signal wires and those pads. Two cuts leave a 0.11 um pad (3 tracks). By the platform's via
+# resistances a stack of two cuts a layer is about 33 ohm; the drop analysis judges the grid.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 # the default via arrays between M8 and M9 break the deck's cut spacing
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
