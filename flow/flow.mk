@@ -12,11 +12,12 @@ FLOW_COMMON := flow/lib/platform.tcl flow/lib/load.tcl
   check-floorplan check-floorplan-fails
 
 # A stage is redone only when the content of its inputs changes: its stamp holds a hash of them and of
-# the settings given as the second argument, and is rewritten only when that hash differs.
+# the settings given as the second argument, and is rewritten only when that hash differs. The hash goes
+# through a file of this shell's own, since the own checks of make signoff read the same stamps side by side.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha1sum $(1); } | sha1sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@new=$@.new.$$$$; { echo '$(2)'; sha1sum $(1); } | sha1sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@: inputs changed"; fi
 endef
 
 # $(1) level, $(2) stage, $(3) tool command
