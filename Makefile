@@ -70,10 +70,10 @@ check-chains-gpl: build/nodelet/4_gpl.odb
 ci: lint hop xreset formal formal-fails signoff-ci nodelet-gpl check-floorplan-gpl check-chains-gpl early
 
 # Every level from the RTL to GDS and its hand-off views, then the whole sign-off run of the nodelet and
-# of the tile, each recorded in runs/signoff.csv, and the project's own checks. Every check runs, and
-# the target fails at the end if any did. Each check waits only for what it reads, so that with
-# make -j the nodelet's sign-off run and checks go on beside the tile's flow; the measurements read
-# both runs' drop analyses. SIGNOFF_THREADS_nodelet and SIGNOFF_THREADS_tile set each run's threads.
+# of the tile, each recorded in runs/signoff.csv, and the project's own checks. Every check runs, a
+# check made of several (measure) runs every part, and the target fails at the end if any missed.
+# Each check waits only for what it reads, so that with make -j the nodelet's sign-off run and checks
+# go on beside the tile's flow; the measurements read both runs' drop analyses. SIGNOFF_THREADS_nodelet and SIGNOFF_THREADS_tile set each run's threads.
 OWN_CHECKS := hop xreset xreset-synth xreset-final measure \
   check-chains.nodelet check-chains.tile scan-sim.nodelet scan-sim.tile
 SIGNOFF_THREADS ?= $(THREADS)
@@ -92,7 +92,7 @@ own-measure: signoff-nodelet signoff-tile
 $(addprefix own-,$(OWN_CHECKS)): own-%:
 	@mkdir -p $(OWN_RESULTS); rm -f $(OWN_RESULTS)/$*.result; \
 	check=$*; target=$${check%%.*}; level=$${check#*.}; [ "$$level" = "$$check" ] && level=nodelet; \
-	if $(MAKE) $$target LEVEL=$$level > build/$$check.log 2>&1; then result="PASS $$check"; \
+	if $(MAKE) -k $$target LEVEL=$$level > build/$$check.log 2>&1; then result="PASS $$check"; \
 	else result="FAIL $$check (build/$$check.log)"; fi; echo "$$result" | tee $(OWN_RESULTS)/$$check.result
 
 signoff: signoff-nodelet signoff-tile $(addprefix own-,$(OWN_CHECKS))
