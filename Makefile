@@ -73,7 +73,8 @@ ci: lint hop xreset formal formal-fails signoff-ci nodelet-gpl check-floorplan-g
 # of the tile, each recorded in runs/signoff.csv, and the project's own checks. Every check runs, a
 # check made of several (measure) runs every part, and the target fails at the end if any missed.
 # Each check waits only for what it reads, so that with make -j the nodelet's sign-off run and checks
-# go on beside the tile's flow; the measurements read both runs' drop analyses. SIGNOFF_THREADS_nodelet and SIGNOFF_THREADS_tile set each run's threads.
+# go on beside the tile's flow; the measurements read both runs' drop analyses.
+# SIGNOFF_THREADS_nodelet and SIGNOFF_THREADS_tile set each sign-off run's threads.
 OWN_CHECKS := hop xreset xreset-synth xreset-final measure \
   check-chains.nodelet check-chains.tile scan-sim.nodelet scan-sim.tile
 SIGNOFF_THREADS ?= $(THREADS)
