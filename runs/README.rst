@@ -8,7 +8,8 @@ commit 3c5ba56 (r05 with the constraint change that it records), r06 from the fl
 b42fd45 and the tie change of commit 3736b22, r08 from commits 1942267 to c611a95 (its record names each), r09 from commits b1ecc78 to 3512e15, r10 from commits 927c4d7 to 144364e, r11 from commits 6113626 to 385b632 (its
 signed-off tiles are r10's routed database with the change-order stages of commits 5eb81e1 and 8f11bbc), r12 from commits 1c6cfa2 to b975c61 (its tile is r10's routed database with
 the change-order stage of commit b975c61 and the nodelet rebuilt by make), r13 from commits 77334c9 to 08a48a9 (the tile
-by make from synthesis on r12's nodelet).
+by make from synthesis on r12's nodelet), r14 from commit f0abe4f (both levels by ``make -j3 signoff`` from an empty
+build folder).
 
 .. list-table::
    :header-rows: 1
@@ -301,3 +302,30 @@ by make from synthesis on r12's nodelet).
      - 0
      - 47 router markers on M3 after eight passes
      -
+   * - r14, nodelet by make from synthesis (every logged figure as r12's)
+     - nodelet
+     - sign-off (SIGNOFF PASS)
+     - +11.4
+     - 0
+     - +4.7
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 5,148
+   * - r14, tile by make from synthesis, grid stacks two cuts wide (global route)
+     - tile
+     - global route
+     - -17.4
+     - -483
+     - +5.0
+     - 0
+     -
+     -
+   * - r14, the same, to sign-off
+     - tile
+     - sign-off (SIGNOFF PASS)
+     - +10.6
+     - 0
+     - +3.0
+     - 0
+     - 0 router violations (seven passes), 0 judged DRC markers
+     - 4,799 (the top's cells)
