@@ -156,10 +156,38 @@ levels PASS; measure FAIL; xreset-synth FAIL, from the fault below.
      - written for both modes (``runs/tile_ir_func.png``, ``runs/tile_ir_shift.png``)
 
 The shift drop's worst VSS node is on the M1 rail at the west end of a row of the band under nodelet 3
-(570.97, 5.94 um); the map shows a like spot under nodelet 1's west edge. r12's tile read VSS 1.521% in the same
-check with stacks as wide as the straps, so the two-cut stacks, which raise each stack's resistance, are the
-likely cause; no run has shown it. Sign-off's functional drop did not move (1.169% and 1.140% against 1.169% and
+(570.97, 5.94 um); the map shows a like spot under nodelet 1's west edge. Sign-off's functional drop did not move (1.169% and 1.140% against 1.169% and
 1.138% on r12).
+
+The stacks' share in the shift drop was then measured on this tile: the grid of the finished database was taken
+off (``pdngen -ripup``) and drawn again with the tile's grid script and only the stacks' ``-max_columns``
+changed, and ``make measure-shift-ir`` ran on each copy (``MEASURE_TILE_DB`` and ``MEASURE_DIR`` set to the copy;
+placement, cells and signal wires unchanged, the signal wires not checked against the new stacks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stacks
+     - M3 pad
+     - VDD
+     - VSS
+   * - two cuts a layer (the flow, drawn again)
+     - 0.106 um
+     - 0.659%
+     - 1.640% (miss; equal to the make run's figure)
+   * - four cuts a layer
+     - 0.262 um
+     - 0.555%
+     - 1.538%
+   * - as wide as the strap (r13's grid)
+     - 0.496 um
+     - 0.470%
+     - 1.468%
+
+So the two-cut stacks cost 0.17% of drop in shift at VSS and take it over the limit, and four cuts would pass
+with 0.06% to spare. Whether the tile still routes with pads of 0.262 um (7 of M3's tracks) has not been run;
+that is the next tile run. The flow keeps two cuts, the form that was seen to route and pass sign-off.
+
 
 The chain check found 6,640 scan flops on 36 chains of the final tile, each whole, balanced and on one phase or
 latched. The tile's scan shift simulation (1,726 s) shifted all 36 chains intact, with capture changing 24 to 285

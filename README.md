@@ -29,7 +29,7 @@ checks. Its detailed route reached no marker in seven passes once the grid's M2-
 wide (runs/r13's route kept 47 M3 markers against the stacks). The project's own checks miss the hold-buffer
 share of the top (8.70%), partition skew (up to 84.0 ps against 30), flat timing's hold at FF (-10.2 ps in
 shift, -2.5 ps in func and capture, on input-port paths; setup is met), and now the tile's drop in shift (VSS
-1.640% against 1.6%; 1.521% with the wider stacks of r12). Each miss is a row in `signoff/pending`; runs/r14
+1.640% against 1.6%, from the narrower stacks; four cuts read 1.538% on the same database). Each miss is a row in `signoff/pending`; runs/r14
 gives the figures and what is known of each cause.
 
 RTL freeze: the RTL of commit 84be6e7 is frozen. Later RTL changes need a reason from a report, a review or a
@@ -57,7 +57,7 @@ folder), unless a row names another run.
 | Mutants | 26 of 30 and 14 of 20 in control | nodelet 30 of 30 and 20 of 20, tile 29 of 30 and 19 of 20; both tile survivors proved to change no output (`make formal`) | `signoff --only mutants` (CI), `make formal` (CI) |
 | Coverage | 90% of lines and branches | nodelet 99.7% and 99.8%, tile 99.8% and 99.8% | `signoff --only coverage` (CI) |
 | DRC, LVS, routing | clean | nodelet and tile clean (0 router markers, no judged DRC marker; LVS traced to cell pins, the kit has no deck) | r14, sign-off |
-| CI | within 180 minutes | `.ci/run` passed on a clean clone in an empty environment in 13.6 minutes at 8 threads, with the mutant proofs | commit 7c305d6 (later commits change documents only) |
+| CI | within 180 minutes | `.ci/run` passed on a clean clone in an empty environment in 14.7 minutes at 8 threads | commit 0c0d586 (later commits change documents only) |
 
 ### Closed
 - Specification, interface, review table; Murphi models of the messages and of the six-stage pipeline as built
@@ -103,9 +103,10 @@ folder), unless a row names another run.
 ### Open
 Each is a row in `signoff/pending` with its figure; runs/r10 to r14 say what is known of each cause.
 - Tile drop in shift at 50% toggle: VSS 1.640% against 1.6% (VDD 0.659%), at the west end of a band row under
-  nodelet 3, with a like spot under nodelet 1. r12's tile, with stacks as wide as the M7 straps, read 1.521%;
-  the two-cut stacks are the likely cause, not a proven one. Sign-off's functional drop is unchanged (1.169% and
-  1.140%).
+  nodelet 3, with a like spot under nodelet 1. The two-cut stacks cause it: on the same database with only the
+  grid drawn again, stacks of four cuts read 1.538% and full-width stacks 1.468% (runs/r14). Four cuts leave
+  7 of M3's tracks under each stack; whether the tile routes with them is the next tile run. Sign-off's
+  functional drop is unchanged (1.169% and 1.140%).
 - Flat timing hold: -10.2 ps at FF in shift (input port `net_in_init` into the switch) and -2.5 ps at FF in func
   and capture (`scan_in[7]` into nodelet 0); setup is met. Sign-off's tile run, which times the same ports, finds
   hold met (+3.0 ps); why the two differ on these port paths is not known.
