@@ -83,7 +83,9 @@ OWN_RESULTS := build/own_checks
 .PHONY: signoff-nodelet signoff-tile $(addprefix own-,$(OWN_CHECKS))
 
 signoff-nodelet: $(HANDOFF_nodelet)
-signoff-tile: views
+# the tile's run reads the nodelet's: its levels check wants the nodelet's own judgement of its GDS, and its
+# power and drop take the nodelet's power from it
+signoff-tile: views signoff-nodelet
 signoff-nodelet signoff-tile: signoff-%:
 	-$(SIGNOFF) run signoff/$*.toml -j $(or $(SIGNOFF_THREADS_$*),$(SIGNOFF_THREADS)) --record --out build/signoff/$*
 
