@@ -192,3 +192,36 @@ that is the next tile run. The flow keeps two cuts, the form that was seen to ro
 The chain check found 6,640 scan flops on 36 chains of the final tile, each whole, balanced and on one phase or
 latched. The tile's scan shift simulation (1,726 s) shifted all 36 chains intact, with capture changing 24 to 285
 bits a chain and no unknown bit.
+
+A second make run on the same databases
+---------------------------------------
+
+With the stamp and measurement fixes (commit 0c0d586), ``make -j4 signoff THREADS=8 TILE_THREADS=12
+SIGNOFF_THREADS_nodelet=3 SIGNOFF_THREADS_tile=6`` ran again on the r14 build folder. No stage was redone, and no
+stamp changed. Both sign-off runs started at once, since nothing was left to build:
+
+- ``SIGNOFF PASS nodelet``, 27 checks, the same figures.
+- ``SIGNOFF FAIL tile``, 28 checks passed, ``levels`` failed (``fail nodelet: no run of its own has judged this
+  GDS``), and its power read 24.08 mW in place of 448.04 mW: the tile's run reads the nodelet's run, which had
+  emptied its folder when it started and had not ended. Its drop check passed on that power, so that run's drop
+  figures mean nothing. Commit eaaa77e makes the tile's run wait for the nodelet's. In the first make run the
+  nodelet's run had ended long before the tile's began, so its figures stand.
+- Own checks before it was stopped: hop, xreset, xreset-synth, xreset-final, check-chains and scan-sim at both
+  levels passed. The run was stopped in its measurements, which would have read that tile run's drop; the
+  ``runs/signoff.csv`` rows that it wrote were set back to the first run's.
+
+A third make run, with the tile's run after the nodelet's
+---------------------------------------------------------
+
+``make -j3 signoff THREADS=8 TILE_THREADS=12 SIGNOFF_THREADS_nodelet=3 SIGNOFF_THREADS_tile=8`` of commit eaaa77e
+on the same build folder ran for 4,409 s with no stage redone (beside the four-cut tile below). Its summary, each
+line from this run:
+
+- ``PASS signoff nodelet`` and ``PASS signoff tile`` (29 checks, ``levels`` passing); ``runs/signoff.csv`` was
+  written again with the first run's figures unchanged (tile power 448.04 mW).
+- ``PASS`` hop, xreset, xreset-synth, xreset-final, check-chains and scan-sim at both levels.
+- ``FAIL measure``, with every part measured: SLVT share, utilisation and both drop maps pass; the hold-buffer
+  share (top 8.70%), partition skew (84.0 ps), flat timing's hold at FF (-10.21 and -2.45 ps) and the tile's
+  shift drop (VSS 1.640%) miss with the figures above.
+
+The target exits with status 2, as it should while an own check misses.

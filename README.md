@@ -35,7 +35,8 @@ gives the figures and what is known of each cause.
 RTL freeze: the RTL of commit 84be6e7 is frozen. Later RTL changes need a reason from a report, a review or a
 failing test; none has been made since (the tile's bench changed in commit 927c4d7, for a failing gate-level run).
 The figures below come from runs/r14 (both levels by `make -j3 signoff` of commit f0abe4f from an empty build
-folder), unless a row names another run.
+folder; a later `make -j3 signoff` of commit eaaa77e on the same build folder repeated every sign-off figure and
+own check), unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -68,9 +69,10 @@ folder), unless a row names another run.
 - `make signoff` from an empty build folder (runs/r14): both levels from the RTL to GDS and hand-off views,
   both whole sign-off runs recorded in `runs/signoff.csv`, and the project's own checks, in 2 h 16 min with
   `make -j3`. Each sign-off run and own check waits only for what it reads, so the nodelet's run and checks go
-  on beside the tile's flow. Two faults of that parallel run were fixed after it: side-by-side sub-makes raced
-  on the stage stamps (one check failed and was run again by hand, runs/r14 says which), and the measurements
-  stopped at their first miss; both targets now run every part.
+  on beside the tile's flow. Three faults of the parallel target were found and fixed after that run:
+  side-by-side sub-makes raced on the stage stamps (one check failed and was run again by hand, runs/r14 says
+  which), the measurements stopped at their first miss, and the tile's sign-off run must wait for the
+  nodelet's, which it reads (a second make run showed it).
 - Nodelet: signed off (`SIGNOFF PASS nodelet`, runs/r14, as in r12), built by make with its link outputs
   budgeted 300 ps inside it; its change order repairs on the routed database's own extraction by sizing when
   buffering stops with RSZ-0074, and routes the whole design again.
