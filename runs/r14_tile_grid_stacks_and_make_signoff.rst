@@ -225,3 +225,16 @@ line from this run:
   shift drop (VSS 1.640%) miss with the figures above.
 
 The target exits with status 2, as it should while an own check misses.
+
+A tile with four-cut stacks, not finished
+-----------------------------------------
+
+To see whether stacks of four cuts a layer (0.262 um pads, 7 of M3's tracks) still route, the tile was built
+from synthesis in a work tree of its own with only ``-max_columns 4`` changed and the nodelet's build folder
+copied in (make found it up to date), at 12 threads beside the make runs above. Clock stage (1,848 s): setup
+-1.6 ps, hold +1.6 ps, 2,878 hold buffers; global route (1,189 s): setup -26.5 ps, hold +4.8 ps, no overflow, 396
+more hold buffers, M3 at 23.9% of 664,892 tracks (this run's two-cut tile: 23.0% of 700,378). The detailed route
+ended pass 0 at 12,046 markers, pass 1 at 2,296 and pass 2 at 1,746 (most of them shorts on M3 and end-of-line
+keep-outs on M2), against 11,192, 1,713 and 1,320 for the two-cut tile, and was stopped there to end the session.
+Three passes do not tell whether it converges; the two-cut route fell from 1,320 to 34 in its fourth pass. The
+flow keeps two cuts.

@@ -107,7 +107,8 @@ Each is a row in `signoff/pending` with its figure; runs/r10 to r14 say what is 
 - Tile drop in shift at 50% toggle: VSS 1.640% against 1.6% (VDD 0.659%), at the west end of a band row under
   nodelet 3, with a like spot under nodelet 1. The two-cut stacks cause it: on the same database with only the
   grid drawn again, stacks of four cuts read 1.538% and full-width stacks 1.468% (runs/r14). Four cuts leave
-  7 of M3's tracks under each stack; whether the tile routes with them is the next tile run. Sign-off's
+  7 of M3's tracks under each stack; a route of a four-cut tile was stopped after three passes at 1,746 markers
+  (the two-cut route had 1,320 there and 0 after seven), so whether it converges is the next tile run. Sign-off's
   functional drop is unchanged (1.169% and 1.140%).
 - Flat timing hold: -10.2 ps at FF in shift (input port `net_in_init` into the switch) and -2.5 ps at FF in func
   and capture (`scan_in[7]` into nodelet 0); setup is met. Sign-off's tile run, which times the same ports, finds
