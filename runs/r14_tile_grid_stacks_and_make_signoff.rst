@@ -235,6 +235,6 @@ copied in (make found it up to date), at 12 threads beside the make runs above. 
 -1.6 ps, hold +1.6 ps, 2,878 hold buffers; global route (1,189 s): setup -26.5 ps, hold +4.8 ps, no overflow, 396
 more hold buffers, M3 at 23.9% of 664,892 tracks (this run's two-cut tile: 23.0% of 700,378). The detailed route
 ended pass 0 at 12,046 markers, pass 1 at 2,296 and pass 2 at 1,746 (most of them shorts on M3 and end-of-line
-keep-outs on M2), against 11,192, 1,713 and 1,320 for the two-cut tile, and was stopped there to end the session.
+keep-outs on M2), against 11,192, 1,713 and 1,320 for the two-cut tile, and was stopped there for lack of time.
 Three passes do not tell whether it converges; the two-cut route fell from 1,320 to 34 in its fourth pass. The
 flow keeps two cuts.
