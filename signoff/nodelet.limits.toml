@@ -33,3 +33,9 @@ top_supply_layer = "M6"
 fakeregfile_64x64 = 1.5
 fakeram_256x64 = 2.0
 fakeram7_64x21 = 2.0
+
+# outline fixed at RTL freeze: 148.6 x 99.9 um, the nodelet's 1.5:1 at the
+# starting utilization of 53%, with about 1% for grid snapping
+[[goal]]
+figure = "die_area_um2"
+max = 15000

@@ -50,3 +50,10 @@ fakeregfile_128x64 = 1.5
 [[goal]]
 figure = "bench_cycles_per_context"
 max = 5.0
+
+# outline fixed at RTL freeze: the 723.3 x 109.1 um strip (6.6:1) of four
+# nodelets at 53% starting utilization, channels of 8 um and the center,
+# with about 1% for grid snapping
+[[goal]]
+figure = "die_area_um2"
+max = 79500
