@@ -54,6 +54,26 @@ foreach clock [all_clocks] {
   }
 }
 set_power_activity -input -activity 0.5 -duty 0.5 -clock $shift_clock
+
+# The input activity also lands on tie cell outputs, which never switch. On the tile a low tie that
+# holds 130 unused relay inputs along a nodelet's edge was given 55 uW, and its row end read a drop of
+# 11.5 mV against 1.4 mV around it.
+set tie_outputs {}
+foreach cell [get_lib_cells */TIE*] {
+  foreach instance [get_cells -quiet -filter "ref_name == [get_name $cell]" *] {
+    lappend tie_outputs {*}[get_pins -of_objects $instance -filter "direction == output"]
+  }
+}
+if {[llength $tie_outputs]} {
+  set_power_activity -pins $tie_outputs -activity 0 -duty 0 -clock $shift_clock
+}
+foreach pin $tie_outputs {
+  lassign [get_property $pin activity] density
+  if {$density != 0} {
+    fail "tie output [get_full_name $pin] still toggles ($density a second)"
+  }
+}
+puts "activity: [llength $tie_outputs] tie outputs held"
 set block_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
