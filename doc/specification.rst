@@ -556,8 +556,7 @@ Tile top
    * - ``config_decoder``
      - takes configuration flits from the network input buffer and writes them over the ``cfg_`` bus
 
-The top synthesizes to about 14,850 cells against the planned 10,000, within the ceiling of 20,000. The depths of
-the switch input buffers alone fix 5,289 flops (41 places of 129 bits).
+Most of the top's cells are in the switch's input buffers, whose size is derived in Cell counts.
 
 Context switch
 ~~~~~~~~~~~~~~
@@ -882,7 +881,7 @@ Budgets
    * - macro power
      - 1.5 mW for each register-file and queue macro, 2 mW for each cache macro
    * - cells
-     - about 24,000 a nodelet and 10,000 in the top (plan); the ceilings are 48,000 and 20,000
+     - as planned in Cell counts, with the bound that sign-off's size check applies
    * - SLVT cells
      - at most 32% of cells
    * - hold buffers
@@ -1114,6 +1113,137 @@ The network input is given the loop of a relay-fed port, 8 flits, which allows o
 outside the tile. Because a context enters the switch only when all five flits are in, the places of a context's
 first four flits are held until its fifth arrives. Five more places keep the link at full rate while a context is
 being collected, so the buffer is 8 + 5 = 13 flits.
+
+Cell counts
+~~~~~~~~~~~
+
+The first estimate, about 24,000 cells for a nodelet, 10,000 for the top and 106,000 for the tile, was low. At the
+planned 32 threads the nodelet synthesized to 38,211 cells (run record "Trial synthesis and the thread count"), and
+THREADS was set to 16, the floor of the accepted range. At 16 threads the nodelet is still a quarter over the
+estimate. Its largest unit is the thread table, whose rows are each read through two THREADS-to-1 multiplexers,
+and synthesis builds every 32-bit adder as a parallel-prefix tree, because a ripple carry does not meet the 1.111 ns
+clock at the slow corner. The top's estimate left out the cost of the switch's input buffers, whose depths the
+credit loops set (Credit loops and buffers). Their 41 places of 129 bits are 5,289 flops, and with their read
+multiplexers and clock gates they take about 10,800 cells, more than the whole estimate. Nothing was added or cut
+to bring either level nearer the estimate, so the plan below replaces it.
+
+.. list-table:: Cells by level
+   :header-rows: 1
+
+   * - Level
+     - First estimate
+     - Plan
+     - r14, synthesized
+     - r14, final database
+   * - nodelet
+     - 24,000
+     - 29,900
+     - 29,896
+     - 35,050
+   * - top
+     - 10,000
+     - 18,600
+     - 18,569
+     - 27,171
+   * - tile (four nodelets and the top)
+     - 106,000
+     - 138,200
+     - 138,153
+     - 167,371
+
+The plan counts synthesized standard cells without macros. The final database adds the placement buffers, the clock
+tree and the hold buffers (1,489 in the nodelet and 4,124 in the top in r14). Sign-off's size check counts the
+synthesized cells without buffers and ties (26,916 in the nodelet and 17,045 in the top in r14) and allows 1.5
+times the ``cells`` setting of the limit files, which is 72,000 for the nodelet and 30,000 for the top.
+
+The flat netlist keeps the unit in the names of flops, clock gates and macros only. The table below therefore gives
+each unit's flops in r14's netlist and its cells in a synthesis of the same RTL by the same script with the
+hierarchy kept, which was run for this table only and is not part of the flow. Flattening lets synthesis share and
+buffer logic across units, so the sums with the hierarchy kept differ from the flat counts of r14, which are the
+plan.
+
+.. list-table:: Cells by unit
+   :header-rows: 1
+
+   * - Unit
+     - Flops (r14)
+     - Cells, hierarchy kept
+     - Size set by
+   * - ``thread_table``
+     - 1,489
+     - 8,946
+     - 16 rows of 90 bits (PC, instruction, thread ID, destination, state, stale flag), read through the decode
+       and packer multiplexers
+   * - ``mem_port``
+     - 1,099
+     - 5,396
+     - request queue of 8 entries with 32-bit address and data, a load-table entry for each slot, output and skid
+       registers of 121 bits each
+   * - ``regfile``
+     - 498
+     - 4,077
+     - pending-write buffer of 10 entries of 42 bits, arbitration for each macro
+   * - ``pipeline`` with ``alu``, ``decoder`` and ``home_hash``
+     - 518
+     - 3,699
+     - stage registers, parallel-prefix adders for the ALU and the address
+   * - ``context_packer``
+     - 729
+     - 3,169
+     - staging register of 8 words of 64 bits, 128-bit egress register
+   * - ``icache``
+     - 397
+     - 2,407
+     - line buffer of 4 words of 64 bits, 64 valid bits
+   * - ``ingress_spill``
+     - 271
+     - 1,716
+     - 128-bit flit register, spill-area pointers
+   * - ``context_unpacker``
+     - 300
+     - 996
+     - 128-bit ingress register, row and register-word registers
+   * - ``link_relay``
+     - 262
+     - 529
+     - one flit register with its valid, head and credit bits in each direction
+   * - ``nodelet_config``, two ``flit_queue``, reset and clock root
+     - 147
+     - 738
+     - configuration registers and queue pointers (the flits are in SRAM)
+   * - nodelet, all units
+     - 5,710
+     - 31,673
+     -
+   * - two ``input_buffer`` of 8 places (``u_nodelet0``, ``u_nodelet3``)
+     - 2 x 1,052
+     - 2 x 2,119
+     - 8 places of 129 bits for a loop through a relay, one clock gate a place
+   * - two ``input_buffer`` of 6 places (``u_nodelet1``, ``u_nodelet2``)
+     - 2 x 789
+     - 2 x 1,671
+     - 6 places of 129 bits for an inner loop
+   * - ``input_buffer`` of 13 places (network)
+     - 1,707
+     - 3,183
+     - 8 places for the loop and 5 more for store and forward
+   * - ``context_switch`` with six ``round_robin_arbiter``
+     - 781
+     - 5,256
+     - 128-bit output registers toward the four nodelets and ``net_out_``, six 128-bit target selections, credit
+       counters
+   * - ``overflow_queue``
+     - 427
+     - 1,882
+     - 128-bit staging register, a 5-bit link for each of 25 places
+   * - ``config_decoder``, reset synchronizer and registers, clock root
+     - 44
+     - 199
+     - configuration bus registers
+   * - top, all units
+     - 6,641
+     - 18,100
+     -
 
 Context rate and port demand
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -85,3 +85,41 @@ proc levels {} {
 proc figure {name value} {
   puts [format "FIGURE %s %.2f" $name $value]
 }
+
+# Cells and flops of a database by unit, for the size table of the specification. Synthesis keeps the
+# hierarchy only in the names of flops, clock gates and macros (instances are named u_ and generate blocks
+# g_), so its other cells count as one group, and the cells that later stages insert are grouped by the
+# prefix of their names.
+proc units {path depth} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  set block [[$db getChip] getBlock]
+  set counts [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {[$master isBlock] || ![string match CORE* $type] || $type in {CORE_SPACER CORE_WELLTAP}} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    set scope [lrange [split $name .] 0 end-1]
+    if {$type in {CORE_TIEHIGH CORE_TIELOW}} {
+      set unit ties
+    } elseif {[regexp {^_\d+_$} $name]} {
+      set unit "synthesis logic"
+    } elseif {[regexp {^[ug]_} $name] && [llength $scope]} {
+      set unit [join [lrange $scope 0 [expr {$depth - 1}]] .]
+    } elseif {[string match {*$*} $name] || [regexp {^[ug]_} $name]} {
+      set unit "top level"
+    } elseif {[regexp {^([A-Za-z_]*[A-Za-z])} $name -> prefix]} {
+      set unit "inserted $prefix"
+    } else {
+      set unit inserted
+    }
+    dict update counts $unit entry {
+      dict incr entry cells
+      dict incr entry flops [regexp {^(DFF|SDF)} [$master getName]]
+    }
+  }
+  return $counts
+}
