@@ -94,7 +94,7 @@ $(TILE_BUILD)/5_place.odb: $(TILE_BUILD)/5_place.stamp
 # back-end stages, and the GDS with the nodelet's merged in
 GDS_LEFS_tile := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(NODELET_VIEWS_DIR)/nodelet.lef
 GDS_FILES_tile := $(CELL_GDS) build/nodelet/8_finish.gds
-$(eval $(call backend_rules,tile,$(TILE_SETUP) flow/lib/balance.tcl,$(TILE_THREADS)))
+$(eval $(call backend_rules,tile,$(TILE_SETUP) flow/lib/balance.tcl flow/lib/restitch.tcl flow/lib/scan.tcl,$(TILE_THREADS)))
 build/tile/8_finish.gds: build/nodelet/8_finish.gds
 
 tile-synth: $(TILE_BUILD)/1_synth.v

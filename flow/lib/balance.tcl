@@ -442,8 +442,77 @@ proc view_insertions {} {
   return $found
 }
 
+# Registers of the top that exchange data with a partition, found from its signal pins through
+# combinational cells.
+proc partition_partners {inst_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  set found {}
+  set seen {}
+  set pending {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$term getMTerm] getSigType] eq "CLOCK"} {
+      continue
+    }
+    lappend pending [list $net [expr {[$term isOutputSignal] ? "forward" : "backward"}]]
+  }
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net direction
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen "[$net getName] $direction"]} {
+      continue
+    }
+    dict set seen "[$net getName] $direction" 1
+    foreach term [$net getITerms] {
+      if {($direction eq "forward") == [$term isOutputSignal]} {
+        continue
+      }
+      set other [$term getInst]
+      set master [$other getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        if {![string match ICG* [$master getName]] && [[$term getMTerm] getSigType] ne "CLOCK"} {
+          dict set found [$other getName] 1
+        }
+        continue
+      }
+      foreach next [$other getITerms] {
+        set next_net [$next getNet]
+        if {$next_net eq "NULL" || [$next_net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        if {$direction eq "forward" ? [$next isOutputSignal] : [$next isInputSignal]} {
+          lappend pending [list $next_net $direction]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# the middle of the earliest and latest arrival of a clock at a set of registers, in ps
+proc partners_middle {registers clock corner} {
+  set values {}
+  foreach name $registers {
+    set pin [get_pins $name/CLK]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $arrivals $clock $corner]} {
+      lappend values [dict get $arrivals $clock $corner]
+    }
+  }
+  if {![llength $values]} {
+    error "no register of the set is clocked by $clock"
+  }
+  return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2 * 1e12}]
+}
+
 # Offsets of every partition clock pin against the top's registers, at each corner, in ps.
 # With a balance_target, the partitions are aimed that far from the top's registers (negative: earlier).
+# With balance_partners, each partition is aimed at the middle of the registers that exchange data with
+# it, since its skew is judged against the earliest and the latest of those; otherwise at the mean of
+# all the top's registers.
 proc partition_offsets {insertions} {
   global balance_pins corners
   set aim [expr {[info exists ::balance_target] ? $::balance_target : 0.0}]
@@ -458,9 +527,19 @@ proc partition_offsets {insertions} {
   dict for {clock spec} $balance_pins {
     set target_clock [expr {[dict get $spec mux] eq "" ? "scan_clk_even" : $clock}]
     foreach name [dict get $spec pins] {
+      set partition [file dirname $name]
+      if {[info exists ::balance_partners] && $::balance_partners && ![info exists ::partners($partition)]} {
+        set ::partners($partition) [partition_partners $partition]
+        puts "balance: [llength $::partners($partition)] registers exchange data with $partition"
+      }
       foreach corner [dict keys $corners] {
+        if {[info exists ::partners($partition)]} {
+          set reference [partners_middle $::partners($partition) $target_clock $corner]
+        } else {
+          set reference [dict get $top $target_clock $corner]
+        }
         set offset [expr {[pin_arrival $name $clock $corner] + [dict get $insertions $corner [file tail $name]] \
-          - [dict get $top $target_clock $corner] - $aim}]
+          - $reference - $aim}]
         dict set offsets $clock $name $corner $offset
       }
     }
@@ -567,4 +646,9 @@ proc balance_partitions {} {
     }
   }
   flush stdout
+
+  if {[info exists ::scan_restitch] && $::scan_restitch} {
+    source flow/lib/restitch.tcl
+    restitch_chains
+  }
 }

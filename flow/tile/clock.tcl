@@ -26,6 +26,16 @@ set clock_max_wire 50
 # early and a hold margin of 10 ps, and it ended with setup -77.0 ps and hold -41.9 ps on estimated wires
 # (after the tree of runs/r10: -49.6 and +2.3 ps); global routing started at -90.4 ps. None is set here.
 
+# Each nodelet is aimed at the middle of the top's registers that exchange data with it (2,896 for an
+# inner nodelet, 38 for an outer one) rather than at the mean of all of them, since its skew is judged
+# against the earliest and the latest of those. The switch's read paths from its gated input buffers
+# to its output registers rely on the 80 ps by which the gated branches run early (runs/r11), so the
+# spread itself stays.
+set balance_partners 1
+
+# chains put in leaf order once the tree stands (flow/lib/restitch.tcl)
+set scan_restitch 1
+
 # partition balancing, after the tree is built; the core clock's branches to the nodelets get repeaters
 # at most 40 um apart, as the tree's own buffers are (its 25 and 35 um stages scale 0.52 and 0.56
 # from SS to FF, a 141 um wire 0.82)

@@ -1,0 +1,153 @@
+source flow/lib/scan.tcl
+
+# Chains are stitched at global placement, before the tree exists. Neighbouring flops then often hang
+# on different leaf buffers, behind different clock gates, and in shift the later clocked one of a pair
+# catches the earlier one's output too soon: on the tile 3,097 of 3,597 hold buffers of the clock stage
+# sat on scan inputs. Once the tree is built, each chain keeps its flops, its first and its last, and
+# its interior is put in order of leaf buffer, each leaf's flops in their placement order and the
+# leaves in the order that they held along the placement walk. Only the steps from one leaf to the
+# next can then miss hold.
+
+proc buffer_output {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return "NULL"
+  }
+  return [[$inst findITerm Y] getNet]
+}
+
+# the scan flop whose scan input a net reaches, through repair buffers
+proc next_in_chain {net} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {[[$term getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+        return $inst
+      }
+      set output [buffer_output $inst]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+  return "NULL"
+}
+
+proc trace_chain {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set order {}
+  set seen {}
+  while {1} {
+    set inst [next_in_chain $net]
+    if {$inst eq "NULL"} {
+      break
+    }
+    if {[dict exists $seen [$inst getName]]} {
+      error "chain $chain loops at [$inst getName]"
+    }
+    dict set seen [$inst getName] 1
+    lappend order $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  return $order
+}
+
+# buffers left without a load by the new order go, and so do their nets
+proc remove_unloaded {nets} {
+  set removed 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set loads 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || [buffer_output $driver] eq "NULL"} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input ne "NULL"} {
+      lappend nets $input
+    }
+  }
+  return $removed
+}
+
+proc restitch_chains {} {
+  global scan_chains scan_first_chain out
+  set definitions {}
+  set steps 0
+  set released {}
+  for {set chain $scan_first_chain} {$chain < $scan_first_chain + $scan_chains} {incr chain} {
+    set order [trace_chain $chain]
+    if {[llength $order] < 3} {
+      error "chain $chain traced to [llength $order] flops"
+    }
+
+    # leaves by the mean of their flops' places in the walk
+    set leaves {}
+    set index 0
+    foreach inst [lrange $order 1 end-1] {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $index $inst]
+      incr index
+    }
+    set ranked {}
+    dict for {leaf members} $leaves {
+      set total 0
+      foreach member $members {
+        incr total [lindex $member 0]
+      }
+      lappend ranked [list [expr {double($total) / [llength $members]}] $members]
+    }
+    set interior {}
+    foreach item [lsort -real -index 0 $ranked] {
+      foreach member [lindex $item 1] {
+        lappend interior [lindex $member 1]
+      }
+    }
+    set new_order [concat [lindex $order 0] $interior [lindex $order end]]
+    set moved 0
+    incr steps [expr {[dict size $leaves] + 1}]
+
+    set previous [lindex $new_order 0]
+    foreach inst [lrange $new_order 1 end] {
+      set input [$inst findITerm SI]
+      set net [[$previous findITerm QN] getNet]
+      if {[$input getNet] ne $net} {
+        lappend released [$input getNet]
+        $input disconnect
+        $input connect $net
+        incr moved
+      }
+      set previous $inst
+    }
+
+    set check [trace_chain $chain]
+    if {[llength $check] != [llength $order]} {
+      error "chain $chain holds [llength $check] flops after the new order, [llength $order] before"
+    }
+    lappend definitions [list $chain [lmap inst $new_order {$inst getName}]]
+    puts [format "chain %d: %d flops on %d leaves, %d scan inputs moved" $chain [llength $new_order] \
+      [dict size $leaves] $moved]
+  }
+  puts "restitch: [remove_unloaded $released] repair buffers left without a load removed"
+  puts "restitch: $steps steps between leaves in all chains"
+  write_chains $out/scan_chains.json $definitions
+}
