@@ -8,12 +8,16 @@ SCAN_BUILD ?= build/scan
 .PHONY: check-chains check-chains-fails scan-sim scan-sim-fails scan-memories-fails scan-rule-fails xreset-synth xreset-synth-fails xreset-final \
   xreset-final-fails
 
-# chains of one level, against its chain definitions unless CHAIN_DEFINITIONS is empty
+# Chains of one level, against its chain definitions unless CHAIN_DEFINITIONS is empty. The scan stage's
+# own chain list carries no phase, so a phase is required only of other definitions.
+CHAIN_PHASES = $(if $(filter build/$(LEVEL)/scan_chains.json,$(CHAIN_DEFINITIONS)),none,required)
+
 check-chains: build/$(LEVEL)/$(CHAIN_STAGE).odb
-	DATABASE=$< LEVEL=$(LEVEL) CHAINS=$(CHAIN_DEFINITIONS) \
+	DATABASE=$< LEVEL=$(LEVEL) CHAINS=$(CHAIN_DEFINITIONS) PHASES=$(CHAIN_PHASES) \
 	  $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/check_chains
 
-# A copy with a broken chain (nodelet) or with two chains joined across the phases (tile) must fail.
+# A copy with a broken chain (nodelet) or with two chains joined across the phases (tile) must fail, and
+# so must the definitions with the last chain's phase moved by half a period or left out.
 check-chains-fails: build/$(LEVEL)/$(CHAIN_STAGE).odb
 	@mkdir -p $(SCAN_BUILD)/cases
 	if [ "$(LEVEL)" = tile ]; then \
@@ -25,6 +29,14 @@ check-chains-fails: build/$(LEVEL)/$(CHAIN_STAGE).odb
 	fi
 	! DATABASE=$(SCAN_BUILD)/cases/$(LEVEL)_$(if $(filter tile,$(LEVEL)),joined,broken).odb LEVEL=$(LEVEL) \
 	  $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/check_chains
+	$(PYTHON_EXE) tests/cases/chain_phase.py moved $(LEVEL) $(CHAIN_DEFINITIONS) $(SCAN_BUILD)/cases/$(LEVEL)_moved_phase.json
+	! DATABASE=$< LEVEL=$(LEVEL) CHAINS=$(SCAN_BUILD)/cases/$(LEVEL)_moved_phase.json \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/check_chains > $(SCAN_BUILD)/cases/$(LEVEL)_moved_phase.log 2>&1
+	grep "^FAIL chain .*: definition gives phase" $(SCAN_BUILD)/cases/$(LEVEL)_moved_phase.log
+	$(PYTHON_EXE) tests/cases/chain_phase.py missing $(LEVEL) $(CHAIN_DEFINITIONS) $(SCAN_BUILD)/cases/$(LEVEL)_missing_phase.json
+	! DATABASE=$< LEVEL=$(LEVEL) CHAINS=$(SCAN_BUILD)/cases/$(LEVEL)_missing_phase.json \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/check_chains > $(SCAN_BUILD)/cases/$(LEVEL)_missing_phase.log 2>&1
+	grep "^FAIL chain .*: definition gives no phase" $(SCAN_BUILD)/cases/$(LEVEL)_missing_phase.log
 
 # shift, capture and shift through every chain of the final netlist
 SCAN_NETLISTS := build/$(LEVEL)/8_finish.v $(if $(filter tile,$(LEVEL)),build/nodelet/8_finish.v)

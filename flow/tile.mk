@@ -118,11 +118,13 @@ HANDOFF_tile := $(addprefix build/tile_views/tile,.lef _slow.lib _fast.lib _typi
 $(NODELET_VIEWS_DIR)/nodelet.gds: build/nodelet/8_finish.gds
 	cp $< $@
 
-# chain definitions with each chain's shift clock; the flops keep their names through the flow
-$(NODELET_VIEWS_DIR)/nodelet_chains.json: build/nodelet/8_finish.odb
-	cp build/nodelet/scan_chains.json $@
+# chain definitions with each chain's shift clock and its phase from the shift-mode constraints; the
+# flops keep their names through the flow
+$(NODELET_VIEWS_DIR)/nodelet_chains.json: build/nodelet/8_finish.odb flow/lib/chains.py constraints/nodelet/shift.sdc
+	$(PYTHON_EXE) flow/lib/chains.py build/nodelet/scan_chains.json $@
 
-build/tile_views/tile_chains.json: build/tile/8_finish.odb $(NODELET_VIEWS_DIR)/nodelet_chains.json flow/lib/chains.py
+build/tile_views/tile_chains.json: build/tile/8_finish.odb $(NODELET_VIEWS_DIR)/nodelet_chains.json flow/lib/chains.py \
+  constraints/tile/shift.sdc
 	$(PYTHON_EXE) flow/lib/chains.py $(NODELET_VIEWS_DIR)/nodelet_chains.json build/tile/scan_chains.json $@
 
 build/tile_views/tile.gds: build/tile/8_finish.gds

@@ -68,32 +68,66 @@ if {$view eq "netlist"} {
 
 # Each Liberty view is written with its corner alone loaded, because with several corners the fast
 # view takes the slow clock-to-output and hides hold misses at the level above. The typical view
-# serves power analysis, which the flow's corners leave out.
+# serves power analysis, which the flow's corners leave out. The constraints of a mode are resolved
+# with the slow and the fast corner loaded, so that each port budget counts from a register near the
+# mean clock arrival at both, as sign-off measures it at each corner.
 set modes {func shift capture}
-set corner_of_view [expr {$view in $modes ? "slow" : $view}]
-lassign [dict get [dict merge $corners {typical {TT 0.7}}] $corner_of_view] kit_corner
+set view_corners [expr {$view in $modes ? [dict keys $corners] : [list $view]}]
 source $platform_dir/liberty_suppressions.tcl
 suppress_message STA 1111
-foreach lib [cell_libs $kit_corner $synth_flavours] {
-  read_liberty $lib
+if {[llength $view_corners] > 1} {
+  define_corners {*}$view_corners
 }
-foreach macro $kit_macros {
-  read_liberty $lib_dir/$macro.lib
+
+# The kit's clock gate has a condition on its falling clock arc that drops the clock behind every gate
+# held open by scan_en, so that in shift the mean arrival would be taken over the ungated registers
+# alone. The mode views read a copy without that condition, as sign-off's timing does.
+proc read_cell_liberty {lib corner_option} {
+  global view modes
+  if {$view in $modes && [string match *_SEQ_* [file tail $lib]]} {
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    if {[regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+      set channel [file tempfile copy [file tail $lib]]
+      puts -nonewline $channel $text
+      close $channel
+      read_liberty {*}$corner_option $copy
+      file delete $copy
+      return
+    }
+  }
+  read_liberty {*}$corner_option $lib
 }
-if {[info exists block_macros]} {
-  dict for {macro views} $block_macros {
-    read_liberty [dict get $views lib $corner_of_view]
+
+foreach corner $view_corners {
+  set corner_option [expr {[llength $view_corners] > 1 ? [list -corner $corner] : {}}]
+  lassign [dict get [dict merge $corners {typical {TT 0.7}}] $corner] kit_corner
+  foreach lib [cell_libs $kit_corner $synth_flavours] {
+    read_cell_liberty $lib $corner_option
+  }
+  foreach macro $kit_macros {
+    read_liberty {*}$corner_option $lib_dir/$macro.lib
+  }
+  if {[info exists block_macros]} {
+    dict for {macro views} $block_macros {
+      read_liberty {*}$corner_option [dict get $views lib $corner]
+    }
   }
 }
 
 # constraints of each mode for the level above, with the port budgets resolved against this layout
 if {$view in $modes} {
   set ::clock_tree_built 1
-  read_spef $out/$top.spef
+  foreach corner $view_corners {
+    read_spef -corner $corner $out/$top.spef
+  }
   foreach file [list constraints/$::env(LEVEL)/$view.sdc constraints/$::env(LEVEL)/budgets.sdc] {
     read_sdc $file
   }
-  read_spef $out/$top.spef
+  foreach corner $view_corners {
+    read_spef -corner $corner $out/$top.spef
+  }
   write_sdc -no_timestamp $out/${top}_$view.sdc.tmp
   file rename -force $out/${top}_$view.sdc.tmp $out/${top}_$view.sdc
   exit
@@ -101,8 +135,8 @@ if {$view in $modes} {
 
 # The level's constraints are read without set_driving_cell, because write_timing_model counts
 # the clock port's driver into every arc and the level above would read hold too optimistically.
-set view_sdc $out/${top}_$view.sdc
-set channel [open $view_sdc w]
+# The copy is a temporary file, since it still sources sign-off's helper and is no hand-off view.
+set channel [file tempfile view_sdc ${top}_$view.sdc]
 foreach file $sdc_files {
   set source [open $file]
   set text [read $source]
@@ -119,6 +153,7 @@ if {$clocks eq "propagated"} {
   read_spef $out/$top.spef
 }
 read_sdc $view_sdc
+file delete $view_sdc
 
 if {$clocks eq "propagated"} {
   read_spef $out/$top.spef
