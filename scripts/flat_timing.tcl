@@ -26,7 +26,46 @@ if {[info exists ::env(SDC_FILES)]} {
 lassign [dict get $corners $corner] kit_corner
 # the platform's message suppressions are written for openroad; these are the same two in sta
 suppress_msg 1212 1111
-if {[catch {read_kit_views $kit_corner {nodelet tile}} message]} {
+
+# The kit's clock gate has a condition on its falling clock arc that drops the clock behind every gate
+# held open by scan_en, so in shift the gated registers went untimed and the port budgets counted from
+# the ungated ones alone. The sequential libraries are read from a copy without that condition, as in
+# sign-off's timing and the mode sessions of the views.
+set mended_gates 0
+proc read_cell_liberty {lib} {
+  global mended_gates
+  if {[string match *_SEQ_* [file tail $lib]]} {
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+    if {$count} {
+      incr mended_gates $count
+      set channel [file tempfile copy [file tail $lib]]
+      puts -nonewline $channel $text
+      close $channel
+      read_liberty $copy
+      file delete $copy
+      return
+    }
+  }
+  read_liberty $lib
+}
+
+if {[catch {
+  set flavours {}
+  set memories {}
+  foreach level {nodelet tile} {
+    lappend flavours {*}[setting $level synth_flavours]
+    lappend memories {*}[setting $level kit_macros]
+  }
+  foreach lib [cell_libs $kit_corner [lsort -unique $flavours]] {
+    read_cell_liberty $lib
+  }
+  foreach memory [lsort -unique $memories] {
+    read_liberty $lib_dir/$memory.lib
+  }
+} message]} {
   fail $message
 }
 
@@ -37,6 +76,9 @@ link_design tile
 set nodelets [get_cells -filter "ref_name == nodelet" *]
 if {[llength $nodelets] == 0} {
   fail "the tile netlist places no nodelet"
+}
+if {$mended_gates == 0 && [llength [get_cells -hierarchical -filter "ref_name =~ ICG*" *]]} {
+  fail "no clock gate of the kit's libraries was mended, so gated registers would go untimed in shift"
 }
 
 proc read_parasitics {} {
@@ -51,9 +93,32 @@ proc read_parasitics {} {
 # arrivals, and again after them, because a load set later is timed wrongly until they are.
 set ::clock_tree_built 1
 read_parasitics
+
+# The tile's sign-off reads each nodelet as a macro, so the tile's port budgets count from the mean
+# clock arrival at the top's own registers. While the constraints are read, the register query behind
+# that mean is held to those registers, without the nodelets' registers and the memories. Counted over
+# every register, the reference fell by 19 ps at FF in shift and net_in_init missed hold by 10.2 ps.
+set top_registers {}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] ni [concat nodelet $memories]} {
+    dict set top_registers [get_full_name $cell] 1
+  }
+}
+rename sta::all_registers sta::all_design_registers
+proc sta::all_registers {args} {
+  lmap pin [all_design_registers {*}$args] {
+    if {![dict exists $::top_registers [get_full_name [$pin instance]]]} {
+      continue
+    }
+    set pin
+  }
+}
 foreach file $sdc_files {
   read_sdc $file
 }
+rename sta::all_registers {}
+rename sta::all_design_registers sta::all_registers
+
 set_propagated_clock [all_clocks]
 read_parasitics
 
