@@ -199,3 +199,124 @@ code, in the pending-write hold rule, or in the demand on the cache ports. Its f
        notes. The cycle count of the RTL there gives about 50, 32 and 130 cycles.
      - estimate from a cycle count. The workload keeps every slot ready and does not show the bound, and a
        workload variant with load-driven migration at a stated latency is not yet in the testbench.
+
+
+Findings of implementation closure
+----------------------------------
+
+These cases were found while closing the tile and reading its hand-off package. Runs are named as in the table
+of runs, and r15 is the closing ``make signoff`` from an empty build folder.
+
+.. list-table:: Findings of closure and hand-off
+   :header-rows: 1
+   :widths: 3 40 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The top's chains were stitched at global placement, before the tree. Flops next to each other hang behind
+       different entry gates of the same input buffer, up to 100 ps apart, so in shift 3,097 of the clock
+       stage's 3,597 hold cells sat on scan inputs, and the top's hold-buffer share was 8.70%.
+     - medium
+     - After the tree is built, each top chain keeps its flops and its ends and is put in order of leaf buffer,
+       the leaves in the order of the placement walk (``flow/lib/restitch.tcl``). The chain definitions are
+       written again.
+     - r15 clock stage; ``make measure-hold-buffers``; ``make check-chains``, ``make scan-sim``
+   * - 2
+     - Each nodelet was balanced against the mean of all the top's registers, but its skew is judged against
+       the registers that exchange data with it. For an inner nodelet those are 2,896 registers spread over
+       116 ps at SS, because the switch's gated input buffers run about 80 ps early.
+     - medium
+     - Each nodelet is aimed at the middle of its own partners. The spread stays, because the switch's read
+       paths from the gated buffers to its output registers need the early clock for setup (runs/r11).
+     - r15, ``make measure-clock-skew``
+   * - 3
+     - Flat timing counted the port budgets from the mean over every register, the nodelets' included, while
+       the tile's run counts from the top's registers alone. In shift at FF the reference moved 19 ps and
+       ``net_in_init`` missed hold by 10.2 ps.
+     - medium
+     - The flat run takes the mean over the top's registers, and the integration notes state the reference.
+     - ``make measure-flat-timing``
+   * - 4
+     - The kit's clock gate has a condition on its falling clock arc that drops the clock behind every gate held
+       open by ``scan_en``. Read as installed, 5,417 gated registers go untimed in shift, and a plain STA of the
+       delivered views times only 4,597 endpoints in shift.
+     - high
+     - Sign-off reads a copy without the condition, and now so do the flat run and the mode sessions of the
+       views. An integrator must read the same copy, as the integration notes say.
+     - ``make measure-flat-timing`` (fails if no gate was mended); the STA reading of the views
+   * - 5
+     - The nodelet's Liberty hold check carries no OCV derate of its internal clock and data paths. Flat timing
+       finds 14 port paths into the nodelets that miss hold by up to 6.5 ps at FF in func and capture, where
+       the tile's run finds them met.
+     - medium
+     - Open. The tile's change order must repair hold on nodelet input pins with a margin of about 13 ps over
+       the view.
+     - ``make measure-flat-timing`` (listed miss)
+   * - 6
+     - The shift drop analysis set the input activity on tie cell outputs too. A low tie that holds 130 unused
+       relay inputs was given 55 uW, and its row end read 11.5 mV against 1.4 mV around it (VSS 1.640%).
+     - medium
+     - Tie outputs are held at zero activity, and the run fails if one still toggles.
+     - ``make measure-shift-ir``; ``make measure-shift-ir-fails``
+   * - 7
+     - The planned size (106,000 cells) was low. The switch's input buffers alone hold 5,289 flops at the depths
+       that the credit loops need.
+     - low
+     - The specification plans the size from a census by unit (Cell counts). Nothing was padded or cut.
+     - the specification's census of r14
+   * - 8
+     - The tile's clock stage placed 3,187 hold buffers in r14 and 2,847 in r13, and whether a stage repeats was
+       not known.
+     - low
+     - None needed. Run again at 12 threads on r14's grid, global placement and placement gave databases equal
+       to r14's byte for byte, and the clock stage gave r14's figures (3,187 hold buffers, -0.65 and +1.86 ps,
+       64,731 um2), though its database file is not equal byte for byte (not looked into). The two runs differ
+       because r14 changed the grid.
+     - the repeat run recorded in runs/r15
+   * - 9
+     - The chain definitions gave no phase, so an integrator could not tell which chains shift on the falling
+       half of the period.
+     - medium
+     - Each definition gives its shift clock's period and rising edge from the shift-mode constraints, and the
+       chain check fails on a moved or missing phase.
+     - ``make check-chains``, ``make check-chains-fails``
+   * - 10
+     - The mode SDC views were resolved with one corner loaded and the kit's clock gate as installed. The shift
+       budgets came out 7.4 ps late at SS and the func budgets 3.7 ps early at FF.
+     - medium
+     - The mode views are resolved with both corners and the mended clock gate. They now lie within 2.1 ps of
+       sign-off at every corner.
+     - the STA reading of the views
+   * - 11
+     - The Liberty views carry no OCV derate. Their arcs are 0.951 of the flat path, so a level above that does
+       not derate the tile's arcs reads them optimistically.
+     - high
+     - None in the views, because the model writer ignores the derate. The integration notes require the
+       chip's timing to derate the tile's arcs, or flat timing.
+     - the comparison of the views with the sign-off paths
+   * - 12
+     - ``tile_fast.lib`` gives a max clock-tree path for ``clk`` of 235.4 ps, below its min of 324.7 ps.
+     - medium
+     - None. It comes from the model writer and is listed in the integration notes.
+     - the reading of the views
+   * - 13
+     - The Liberty sessions of the views left SDC files in the hand-off folders that source a file of the sign-off
+       installation.
+     - low
+     - Those sessions write their constraints to a temporary file.
+     - the reading of the views
+   * - 14
+     - The abstract's strap cutter also cuts the nodelet's M6 and the tile's M9 obstructions into pieces. The
+       covered area is unchanged.
+     - low
+     - Not fixed. The fix would change the nodelet's abstract, which the tile's stages hash, and rebuild the tile.
+     - the reading of the LEF
+   * - 15
+     - The floorplan check has no targets for the tile, so the tile's LEF was read against the plan by hand only.
+     - medium
+     - Open.
+     - listed miss

@@ -55,6 +55,12 @@ Each budget is the time outside the tile that the chip may use, as a maximum inp
 the edge of the named clock. The minimum delay is 0 on every port, so a signal must not change before that edge.
 Sign-off timed every port with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
 
+The edge of a clock is its mean arrival at the top's own registers (the switch, the overflow queue and the
+configuration logic), with each nodelet and memory taken as a macro. The delivered SDC names the register nearest
+that mean as each delay's reference pin. The chip times the tile against the same reference. A flat analysis of
+the whole tile must take it from the same registers, because the nodelets' registers arrive about 19 ps earlier in
+shift at FF and move a mean over all registers.
+
 .. list-table:: Tile ports by interface (pin spans from the r14 abstract)
    :header-rows: 1
    :widths: 18 30 18 17 17
