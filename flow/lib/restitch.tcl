@@ -4,8 +4,8 @@ source flow/lib/scan.tcl
 # on different leaf buffers, behind different clock gates, and in shift the later clocked one of a pair
 # catches the earlier one's output too soon: on the tile 3,097 of 3,597 hold buffers of the clock stage
 # sat on scan inputs. Once the tree is built, each chain keeps its flops, its first and its last, and
-# its interior is put in order of leaf buffer, each leaf's flops in their placement order and the
-# leaves in the order that they held along the placement walk. Only the steps from one leaf to the
+# its interior is put in order of leaf buffer, the leaves in the order that they held along the
+# placement walk and each leaf's flops by nearest neighbour from the flop before. Only the steps from one leaf to the
 # next can then miss hold.
 
 proc buffer_output {inst} {
@@ -90,6 +90,18 @@ proc remove_unloaded {nets} {
   return $removed
 }
 
+proc manhattan {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+proc chain_length {order} {
+  set total 0
+  foreach first [lrange $order 0 end-1] second [lrange $order 1 end] {
+    incr total [manhattan [inst_center $first] [inst_center $second]]
+  }
+  return [expr {$total / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 proc restitch_chains {} {
   global scan_chains scan_first_chain out
   set definitions {}
@@ -101,30 +113,56 @@ proc restitch_chains {} {
       error "chain $chain traced to [llength $order] flops"
     }
 
-    # leaves by the mean of their flops' places in the walk
+    # From the chain's first flop, the leaf with the flop nearest to the last one placed is taken next,
+    # and its flops by nearest neighbour.
     set leaves {}
-    set index 0
     foreach inst [lrange $order 1 end-1] {
-      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $index $inst]
-      incr index
-    }
-    set ranked {}
-    dict for {leaf members} $leaves {
-      set total 0
-      foreach member $members {
-        incr total [lindex $member 0]
-      }
-      lappend ranked [list [expr {double($total) / [llength $members]}] $members]
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst {*}[inst_center $inst]]
     }
     set interior {}
-    foreach item [lsort -real -index 0 $ranked] {
-      foreach member [lindex $item 1] {
-        lappend interior [lindex $member 1]
+    set last [inst_center [lindex $order 0]]
+    while {[dict size $leaves]} {
+      set best_leaf ""
+      set best_distance ""
+      dict for {leaf members} $leaves {
+        foreach member $members {
+          set distance [manhattan $last [lrange $member 1 2]]
+          if {$best_distance eq "" || $distance < $best_distance} {
+            set best_leaf $leaf
+            set best_distance $distance
+          }
+        }
+      }
+      set members [dict get $leaves $best_leaf]
+      dict unset leaves $best_leaf
+      while {[llength $members]} {
+        set best 0
+        set best_distance ""
+        set index 0
+        foreach member $members {
+          set distance [manhattan $last [lrange $member 1 2]]
+          if {$best_distance eq "" || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+          incr index
+        }
+        set member [lindex $members $best]
+        set members [lreplace $members $best $best]
+        lappend interior [lindex $member 0]
+        set last [lrange $member 1 2]
       }
     }
     set new_order [concat [lindex $order 0] $interior [lindex $order end]]
     set moved 0
-    incr steps [expr {[dict size $leaves] + 1}]
+    set previous_leaf ""
+    foreach inst $new_order {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if {$leaf ne $previous_leaf} {
+        incr steps
+      }
+      set previous_leaf $leaf
+    }
 
     set previous [lindex $new_order 0]
     foreach inst [lrange $new_order 1 end] {
@@ -144,8 +182,8 @@ proc restitch_chains {} {
       error "chain $chain holds [llength $check] flops after the new order, [llength $order] before"
     }
     lappend definitions [list $chain [lmap inst $new_order {$inst getName}]]
-    puts [format "chain %d: %d flops on %d leaves, %d scan inputs moved" $chain [llength $new_order] \
-      [dict size $leaves] $moved]
+    puts [format "chain %d: %d flops on %d leaves, %d scan inputs moved, %.0f um from flop to flop (%.0f before)" \
+      $chain [llength $new_order] [dict size $leaves] $moved [chain_length $new_order] [chain_length $order]]
   }
   puts "restitch: [remove_unloaded $released] repair buffers left without a load removed"
   puts "restitch: $steps steps between leaves in all chains"
