@@ -9,7 +9,8 @@ b42fd45 and the tie change of commit 3736b22, r08 from commits 1942267 to c611a9
 signed-off tiles are r10's routed database with the change-order stages of commits 5eb81e1 and 8f11bbc), r12 from commits 1c6cfa2 to b975c61 (its tile is r10's routed database with
 the change-order stage of commit b975c61 and the nodelet rebuilt by make), r13 from commits 77334c9 to 08a48a9 (the tile
 by make from synthesis on r12's nodelet), r14 from commit f0abe4f (both levels by ``make -j3 signoff`` from an empty
-build folder).
+build folder), r15a from commit df980c0 (``make -j3 signoff`` from an empty build folder) and r15b from commit 1a051d3
+(the tile from its clock stage on r14's nodelet and placement).
 
 .. list-table::
    :header-rows: 1
@@ -329,3 +330,39 @@ build folder).
      - 0
      - 0 router violations (seven passes), 0 judged DRC markers
      - 4,799 (the top's cells)
+   * - r15a, make signoff from an empty folder, chains in leaf order (nodelet)
+     - nodelet
+     - sign-off (SIGNOFF FAIL, routing: one M4 marker)
+     - +4.2
+     - 0
+     - +9.2
+     - 0
+     - 0 router violations, 1 marker in sign-off's routing check
+     -
+   * - r15a, the same (tile clock stage and global route)
+     - tile
+     - global route (stopped, GRT-0116)
+     - -0.94 (clock stage)
+     -
+     - +2.87 (clock stage)
+     - 19
+     -
+     -
+   * - r15b, tile from the clock stage on r14's nodelet, chains by nearest leaf (global route)
+     - tile
+     - global route
+     - -12.46
+     - -328
+     - +2.77
+     - 0
+     -
+     -
+   * - r15b, the same, detailed route and change order
+     - tile
+     - change order (stopped, DRT-1231)
+     -
+     -
+     -
+     - 0
+     - 0 router markers after detailed route
+     - 4,495 (the top's cells, routed)
