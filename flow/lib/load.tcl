@@ -40,10 +40,16 @@ dict for {corner corner_data} $corners {
 
 # A constraint that names nothing stops the flow. Repair then keeps to the kit's usual cells: the
 # fractional drives are barred as in the platform, and flops, latches and clock gates are never added.
+# A level may list constraints of the flow's own after the sign-off ones (flow_margin_files), which sign-off
+# and the views never read.
 proc read_constraints {} {
-  global sdc_files
+  global sdc_files flow_margin_files
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*}
-  foreach file $sdc_files {
+  set files $sdc_files
+  if {[info exists flow_margin_files]} {
+    lappend files {*}$flow_margin_files
+  }
+  foreach file $files {
     tee -variable text "read_sdc $file"
     foreach line [split $text \n] {
       if {[string match "*not found*" $line]} {

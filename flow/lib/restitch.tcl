@@ -121,6 +121,7 @@ proc restitch_chains {} {
     }
     set interior {}
     set last [inst_center [lindex $order 0]]
+    set leaf_count [dict size $leaves]
     while {[dict size $leaves]} {
       set best_leaf ""
       set best_distance ""
@@ -183,7 +184,7 @@ proc restitch_chains {} {
     }
     lappend definitions [list $chain [lmap inst $new_order {$inst getName}]]
     puts [format "chain %d: %d flops on %d leaves, %d scan inputs moved, %.0f um from flop to flop (%.0f before)" \
-      $chain [llength $new_order] [dict size $leaves] $moved [chain_length $new_order] [chain_length $order]]
+      $chain [llength $new_order] $leaf_count $moved [chain_length $new_order] [chain_length $order]]
   }
   puts "restitch: [remove_unloaded $released] repair buffers left without a load removed"
   puts "restitch: $steps steps between leaves in all chains"

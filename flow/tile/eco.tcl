@@ -286,6 +286,60 @@ proc eco_slew_sizing {} {
   return $sized
 }
 
+# {name net} of the signal nets of every placed cell that lies within a micron of a new or moved cell, in
+# its row or the rows above and below it
+proc eco_neighbour_nets {block before} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$dbu * 1.0}]
+  set bin [expr {$dbu * 5}]
+  set grid {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x1 [$box xMin]
+    set x2 [$box xMax]
+    set ymid [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set column [expr {$x1 / $bin}]} {$column <= $x2 / $bin} {incr column} {
+      dict lappend grid $column [list $inst $x1 $x2 [$box yMin] [$box yMax]]
+    }
+    set name [$inst getName]
+    if {![dict exists $before $name] ||
+        [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend changed [list $x1 $x2 [$box yMin] [$box yMax]]
+    }
+  }
+  set row [expr {int(0.27 * $dbu)}]
+  set found {}
+  foreach box $changed {
+    lassign $box x1 x2 y1 y2
+    set lx [expr {$x1 - $reach}]
+    set hx [expr {$x2 + $reach}]
+    set ly [expr {$y1 - $row}]
+    set hy [expr {$y2 + $row}]
+    for {set column [expr {int($lx) / $bin}]} {$column <= int($hx) / $bin} {incr column} {
+      if {![dict exists $grid $column]} {
+        continue
+      }
+      foreach entry [dict get $grid $column] {
+        lassign $entry inst ix1 ix2 iy1 iy2
+        if {$ix2 < $lx || $ix1 > $hx || $iy2 <= $ly || $iy1 >= $hy} {
+          continue
+        }
+        foreach term [$inst getITerms] {
+          set net [$term getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+            dict set found [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 proc eco_hold_repair {} {
   global out hold_margin eco_hold_margin
   set block [ord::get_db_block]
@@ -307,6 +361,12 @@ proc eco_hold_repair {} {
   # in shift at sign-off (second route, rebuilt nodelet).
   set_input_delay {*}[at_mean_arrival scan_clk_even] -min 0 -add_delay \
     [get_ports -filter "direction == input" {net_in_* net_out_credit net_out_rx_init mem0_* mem2_*}]
+  # The line above puts the chain inputs' minimum delay on the core clock at the budget's again, so the
+  # flow's margin on the nodelets' inputs (constraints/tile/flow_margins.sdc) is read once more after it.
+  global flow_margin_files
+  foreach file $flow_margin_files {
+    read_sdc $file
+  }
   set hold_margin $eco_hold_margin
   repair_hold
   set locked {}
@@ -335,6 +395,16 @@ proc eco_hold_repair {} {
       }
     }
   }
+  # An untouched pin beside a new or moved cell can be left with no access point while its net keeps its
+  # wires: r15b's change order stopped in detailed routing with DRT-1231 on a flop's D pin after hold
+  # repair. So the nets of every cell within a micron of a new or moved cell, in its row and the rows
+  # above and below, are routed again as well.
+  set neighbours [eco_neighbour_nets $block $before]
+  set moved_nets [dict size $touched]
+  dict for {name net} $neighbours {
+    dict set touched $name $net
+  }
+  puts "hold repair: nets of new or moved cells $moved_nets, with their neighbours' [dict size $touched]"
   set unwired 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
@@ -357,7 +427,24 @@ proc eco_hold_repair {} {
   global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
   report_eco_slack "after hold repair, on the extraction and the estimates of new nets"
   # ends before the router's stubborn-tile passes, as the tile's detailed route does (flow/tile/detail_route.tcl)
-  detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1 -drc_report_iter_step 5 -droute_end_iter 8
+  # If the router still stops on a pin without access point, every signal wire is taken off and the whole
+  # tile is routed again along the updated global route, as the nodelet's change order does.
+  if {[catch {detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1 -drc_report_iter_step 5 \
+      -droute_end_iter 8} message]} {
+    puts "detailed route stopped: $message; every signal wire is taken off and the tile routed again"
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "wires taken off $destroyed nets"
+    detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1 -drc_report_iter_step 5 -droute_end_iter 8
+  }
   check_antennas -report_file $out/reports/eco_antennas.rpt
   global_connect
 }
