@@ -40,16 +40,10 @@ dict for {corner corner_data} $corners {
 
 # A constraint that names nothing stops the flow. Repair then keeps to the kit's usual cells: the
 # fractional drives are barred as in the platform, and flops, latches and clock gates are never added.
-# A level may list constraints of the flow's own after the sign-off ones (flow_margin_files), which sign-off
-# and the views never read.
 proc read_constraints {} {
-  global sdc_files flow_margin_files
+  global sdc_files
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*}
-  set files $sdc_files
-  if {[info exists flow_margin_files]} {
-    lappend files {*}$flow_margin_files
-  }
-  foreach file $files {
+  foreach file $sdc_files {
     tee -variable text "read_sdc $file"
     foreach line [split $text \n] {
       if {[string match "*not found*" $line]} {
@@ -66,9 +60,17 @@ proc save_stage {name} {
 }
 
 # Hold repair. A level may free delay cells, which the kit's usual cells bar, and allow more buffers than
-# the 15% of its instances that serve by default.
+# the 15% of its instances that serve by default. A level may also list hold constraints of the flow's own
+# (hold_margin_files), which sign-off and the views never read. They are read here, just before each repair,
+# with -add_delay only: no stage reads its constraints again after its hold repair, and the sign-off helper
+# refuses to set a port's input delay again once another clock's delay on it has a reference pin.
 proc repair_hold {} {
-  global hold_margin hold_delay_cells hold_buffer_percent
+  global hold_margin hold_delay_cells hold_buffer_percent hold_margin_files
+  if {[info exists hold_margin_files]} {
+    foreach file $hold_margin_files {
+      read_sdc $file
+    }
+  }
   if {[info exists hold_delay_cells]} {
     unset_dont_use [get_lib_cells $hold_delay_cells]
   }

@@ -361,12 +361,7 @@ proc eco_hold_repair {} {
   # in shift at sign-off (second route, rebuilt nodelet).
   set_input_delay {*}[at_mean_arrival scan_clk_even] -min 0 -add_delay \
     [get_ports -filter "direction == input" {net_in_* net_out_credit net_out_rx_init mem0_* mem2_*}]
-  # The line above puts the chain inputs' minimum delay on the core clock at the budget's again, so the
-  # flow's margin on the nodelets' inputs (constraints/tile/flow_margins.sdc) is read once more after it.
-  global flow_margin_files
-  foreach file $flow_margin_files {
-    read_sdc $file
-  }
+  # repair_hold reads the flow's hold margins (constraints/tile/hold_margins.sdc) after these lines.
   set hold_margin $eco_hold_margin
   repair_hold
   set locked {}

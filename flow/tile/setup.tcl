@@ -68,4 +68,4 @@ set min_clock_layer M4
 # placement and repair
 set place_density 0.45
 set sdc_files {constraints/tile/flow.sdc constraints/tile/budgets.sdc}
-set flow_margin_files {constraints/tile/flow_margins.sdc}
+set hold_margin_files {constraints/tile/hold_margins.sdc}

@@ -1,4 +1,4 @@
-# Flow only: every stage of the tile's flow reads this after the budgets; sign-off and the views do not.
+# Flow only: read by the tile's flow just before each hold repair (repair_hold); sign-off and the views do not.
 #
 # The nodelet's Liberty view times hold at its input pins from its own clock and data paths without the 5%
 # early and late derates that those paths carry when the tile is timed flat. On r14's databases the tile's
