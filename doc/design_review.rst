@@ -320,3 +320,30 @@ of runs, and r15 is the closing ``make signoff`` from an empty build folder.
      - medium
      - Open.
      - listed miss
+   * - 16
+     - Flat timing at FF missed hold by 6.5 ps in func and capture on 14 paths from the tile's inputs into the
+       nodelets, which the tile's own run met. The nodelet's Liberty view times hold at its input pins without
+       the 5% derates that its internal clock and data paths carry when the tile is timed flat; with every
+       derate at 1.0 the two agreed within 1.5 ps.
+     - high
+     - The tile's flow repairs hold on its memory and chain inputs into the nodelets against a minimum input
+       delay 13 ps before the budget's (``constraints/tile/hold_margins.sdc``, read by ``repair_hold`` just
+       before each hold repair and never by sign-off or the views).
+     - ``make measure-flat-timing`` in the closing run
+   * - 17
+     - The tile's change order stopped in detailed routing with ``DRT-1231`` (no access point) on the D pin of
+       ``u_context_switch.g_nodelet_buffer[1].u_buffer.entry[683]`` after its hold buffers were legalised
+       (r15b). Routing the nets of every cell within a micron of a new or moved cell again did not avoid it.
+     - high
+     - The change order reroutes those neighbours' nets, and if the router still stops, it takes every signal
+       wire off and routes the whole tile again along the updated global route. On r15b's routed tile the
+       second route passed the pin and reached 1,880 markers after its second pass; that run was then stopped
+       to free its cores, so its end was not seen.
+     - the closing run's change order
+   * - 18
+     - The flow's margin constraints, first read with the budgets by every stage, stopped the change order at
+       its second reading of the budgets: the sign-off helper refuses to set ``scan_in[8]``'s input delay again
+       once a delay on another clock with a reference pin is on it.
+     - low
+     - The margins are read only just before each hold repair, after which no stage reads its constraints.
+     - the change order on r15b's routed tile
