@@ -286,6 +286,15 @@ proc eco_slew_sizing {} {
   return $sized
 }
 
+# Supplies and the clock tree's nets keep their wires unless their own cells changed. The tree's nets
+# carry its non-default rule: in r16's first change order, clock nets of neighbouring cells that were routed
+# again along the incremental global route kept 661 markers against the rails on M1 and M2 through six passes
+# of the router (r16's detailed route had routed them clean).
+proc eco_keeps_wire {net} {
+  return [expr {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] ||
+    [$net getNonDefaultRule] ne "NULL"}]
+}
+
 # {name net} of the signal nets of every placed cell that lies within a micron of a new or moved cell, in
 # its row or the rows above and below it
 proc eco_neighbour_nets {block before} {
@@ -330,7 +339,7 @@ proc eco_neighbour_nets {block before} {
         }
         foreach term [$inst getITerms] {
           set net [$term getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+          if {$net ne "NULL" && ![eco_keeps_wire $net]} {
             dict set found [$net getName] $net
           }
         }
@@ -426,10 +435,10 @@ proc eco_hold_repair {} {
   # tile is routed again along the updated global route, as the nodelet's change order does.
   if {[catch {detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1 -drc_report_iter_step 5 \
       -droute_end_iter 8} message]} {
-    puts "detailed route stopped: $message; every signal wire is taken off and the tile routed again"
+    puts "detailed route stopped: $message; every signal wire but the clock tree's is taken off and the tile routed again"
     set destroyed 0
     foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      if {[eco_keeps_wire $net]} {
         continue
       }
       if {[$net getWire] ne "NULL"} {
