@@ -335,11 +335,13 @@ of runs, and r15 is the closing ``make signoff`` from an empty build folder.
        ``u_context_switch.g_nodelet_buffer[1].u_buffer.entry[683]`` after its hold buffers were legalised
        (r15b). Routing the nets of every cell within a micron of a new or moved cell again did not avoid it.
      - high
-     - The change order reroutes those neighbours' nets, and if the router still stops, it takes every signal
-       wire off and routes the whole tile again along the updated global route. On r15b's routed tile the
-       second route passed the pin and reached 1,880 markers after its second pass; that run was then stopped
-       to free its cores, so its end was not seen.
-     - the closing run's change order
+     - Open. The change order reroutes those neighbours' nets, and if the router still stops, it takes every
+       signal wire off (the clock tree's kept, from commit 258b8ba) and routes the whole tile again along the
+       updated global route. On r15b's routed tile that second route passed the pin and reached 1,880 markers
+       after its second pass, and was then stopped to free its cores. In r16 the stop came on another pin
+       (``u_network_buffer.entry[931]``, SE) in both forms of the change order, and the first form's whole-tile
+       route ended at 661 markers, 437 of them on clock-tree nets against the rails (runs/r16).
+     - r16's change order (fails)
    * - 18
      - The flow's margin constraints, first read with the budgets by every stage, stopped the change order at
        its second reading of the budgets: the sign-off helper refuses to set ``scan_in[8]``'s input delay again

@@ -9,8 +9,9 @@ b42fd45 and the tie change of commit 3736b22, r08 from commits 1942267 to c611a9
 signed-off tiles are r10's routed database with the change-order stages of commits 5eb81e1 and 8f11bbc), r12 from commits 1c6cfa2 to b975c61 (its tile is r10's routed database with
 the change-order stage of commit b975c61 and the nodelet rebuilt by make), r13 from commits 77334c9 to 08a48a9 (the tile
 by make from synthesis on r12's nodelet), r14 from commit f0abe4f (both levels by ``make -j3 signoff`` from an empty
-build folder), r15a from commit df980c0 (``make -j3 signoff`` from an empty build folder) and r15b from commit 1a051d3
-(the tile from its clock stage on r14's nodelet and placement).
+build folder), r15a from commit df980c0 (``make -j3 signoff`` from an empty build folder), r15b from commit 1a051d3
+(the tile from its clock stage on r14's nodelet and placement) and r16 from commit 113fc4a (``make -j3 signoff``
+from an empty build folder) with the tile's change order again from commit 258b8ba.
 
 .. list-table::
    :header-rows: 1
@@ -366,3 +367,39 @@ build folder), r15a from commit df980c0 (``make -j3 signoff`` from an empty buil
      - 0
      - 0 router markers after detailed route
      - 4,495 (the top's cells, routed)
+   * - r16, make signoff from an empty folder, hold margin at the nodelets' inputs (nodelet)
+     - nodelet
+     - sign-off (SIGNOFF PASS; 29 passed under the release bars)
+     - +11.4
+     - 0
+     - +4.7
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 5,148
+   * - r16, the same (tile clock stage and global route)
+     - tile
+     - global route
+     - -16.82
+     - -690
+     - +5.00
+     - 0
+     -
+     -
+   * - r16, the same, detailed route
+     - tile
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 0 router markers after eight passes
+     - 4,501 (the top's cells, routed)
+   * - r16, the same, change order (commit 113fc4a)
+     - tile
+     - change order (DRT-1231, then 661 markers)
+     - +10.66 (stage estimate)
+     - 0
+     - -5.23 (stage estimate, with the margin)
+     - 0
+     - 661 router markers after the whole-tile route
+     -

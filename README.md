@@ -17,12 +17,13 @@ run that decided something, and small pictures of the layouts and drop maps.
 
 **Both levels of runs/r14 pass their whole sign-off run (`SIGNOFF PASS nodelet`, `SIGNOFF PASS tile`), and those
 are the databases that stand. The design is not released: `make signoff` with the current flow has not yet
-given SIGNOFF PASS at both levels, and three of the project's own measurements still miss.** The current flow
-puts the top's scan chains in leaf order after the clock tree, which brings the top's hold-buffer share from
-8.70% to 2.59% on a routed tile (runs/r15b), but that tile stopped in its change order (DRT-1231, a flop's D pin
-without an access point after the hold buffers were legalised). A make run from an empty folder (runs/r15a)
-gave a nodelet whose placement differed from r14's by one mirrored instance and whose sign-off run failed routing
-by one marker. runs/r15 has the figures, the reading of the top's tree and the causes found.
+given SIGNOFF PASS at both levels, and three of the project's own measurements still miss on r14.** The closing
+make run (runs/r16, commits 113fc4a and 258b8ba, from an empty build folder) repeated r14's nodelet byte for byte
+at placement and signed it off again (`SIGNOFF PASS nodelet`, and 29 passed under the release bars). Its tile
+routed clean (0 markers) with the top's chains in leaf order and a hold margin at the nodelets' inputs, and its
+sign-off run on the first change order's database passed timing, but that change order left 661 routing markers
+after the router had stopped on `DRT-1231`; the second form of the change order met the same stop on the same pin,
+and its end had not been reached when this README was written. runs/r16 has the figures.
 
 RTL freeze: the RTL of commit 84be6e7 is frozen, and no RTL has changed since. Figures come from runs/r14 (both
 levels by `make -j3 signoff` of commit f0abe4f) unless a row names another run; measurement rows marked r15 are
@@ -37,7 +38,7 @@ the current commit's scripts run on r14's databases.
 | Cells | planned from a census by unit (specification, Cell counts): nodelet 29,900, top 18,600, tile 138,200; first estimate 24,000, 10,000 and 106,000 | 29,896, 18,569 and 138,153 synthesised | r14 |
 | Outline | nodelet at most 15,000 um2, tile at most 79,500 um2 | 148.6 x 99.9 um (14,846 um2), 723.3 x 109.1 um | r14 |
 | SLVT share | at most 32% | nodelet 8.65%, top 9.57%, tile 8.80% | r14 |
-| Hold buffers | under 8% of cell area | nodelet 2.11%, tile 3.35%; top 8.70% on r14's final database (missed), 2.59% on r15b's routed tile | r14, r15b |
+| Hold buffers | under 8% of cell area | nodelet 2.11%, tile 3.35%; top 8.70% on r14's final database (missed), 2.69% on r16's routed tile (before its change order) | r14, r16 |
 | Static IR, functional | 0.8% nodelet, 1.6% tile at 1.25 x peak | nodelet 0.455% / 0.487% (106.0 mW); tile 1.169% / 1.140% (448.0 mW) | r14 sign-off |
 | Static IR, shift | same shares at 50% toggle | nodelet 0.241% / 0.221%; tile 0.384% / 0.451% | r15 `make measure-shift-ir` on r14 |
 | Partition skew | 30 ps at each boundary and corner | up to 84.0 ps at SS (missed); partner aim 58 to 72 ps on estimates | r14; r15 clock stage |
@@ -58,19 +59,26 @@ the current commit's scripts run on r14's databases.
   and reads the kit's clock gate as sign-off does.
 - The planned size, corrected from a census by unit.
 - Repeatability of the tile's stages at 12 threads (global placement, placement and the clock stage repeat r14).
+  In r16 the nodelet's placement repeated r14's byte for byte, its change order ended at r14's figures, and its
+  sign-off passed again, also under the release bars (`signoff run signoff/nodelet.toml --release`: 29 passed).
 - Hand-off package read as an integrator would (doc/integration.rst, Delivered views): chain definitions carry
   each chain's shift clock and phase, mode SDC views are resolved at both corners; the faults found are rows 9 to
   15 of the design review's closure table.
 
 ### Open
 Each is a row in `signoff/pending`.
-- A `make signoff` of the current flow that passes both levels: the tile's change order stops with DRT-1231 on
-  r15b, and the nodelet's placement stage did not repeat in r15a.
-- Flat hold at FF in func and capture, -6.5 ps: the nodelet's Liberty hold check carries no OCV derate, and
-  the tile's change order needs about 13 ps of hold margin on nodelet input pins.
+- A `make signoff` of the current flow that passes both levels: in r16 the tile's change order stops with
+  DRT-1231 on a scan-enable pin of the network buffer after its hold repair, and the whole-tile route that
+  follows it ended at 661 markers (437 on clock-tree nets against the rails on M1 and M2). Keeping the clock
+  tree's wires (commit 258b8ba) did not avoid the stop. The nodelet's placement did not repeat in r15a and did
+  in r16, so it is not known to repeat every time.
+- Flat hold at FF in func and capture, -6.5 ps on r14: the nodelet's Liberty hold check carries no OCV derate.
+  The tile's flow now repairs its inputs into the nodelets with 13 ps of margin (r16), but no routed and
+  signed-off tile carries it yet, so flat timing has not been run on one.
 - Partition skew, up to 84.0 ps (r14): the inner nodelets' partner registers spread 116 ps at SS, which the
   switch's read paths use as setup margin. Three forms of balancing have missed it (runs/r10, r11, r15).
-- The top's hold-buffer share on a signed-off database (8.70% on r14; 2.59% on r15b's routed tile).
+- The top's hold-buffer share on a signed-off database (8.70% on r14; 2.59% on r15b's and 2.69% on r16's routed
+  tile, before the change order).
 - Release 1.0 is not made, because no commit's clean `make signoff` has given the figures above at both levels.
 - The floorplan check has no tile targets, so the tile's LEF was read against the plan only by the reading in
   the integration notes. Liberty views carry no OCV derate (the chip must derate the tile's arcs).
