@@ -78,8 +78,16 @@ Second change order (commit 258b8ba, the same command in the same folder; make r
 follows, every earlier stamp matching). With the clock tree's nets kept, its hold repair again added 142 cells and
 routed 1,189 nets again (904 wires taken off, 285 without wires). The router had 3,102 markers after its first
 pass and 643 after its second, and stopped in its third on the same pin as before (``DRT-1231`` on the network
-buffer's ``entry[931]`` SE). So the clock nets were not the cause of the stop, and of the markers only in part.
-The whole-tile route that followed, with the clock tree's wires kept, had not ended when this record was written.
+buffer's ``entry[931]`` SE), an unchanged flop with no new cell beside it. The whole-tile route that followed,
+with the clock tree's wires kept, ended its eight passes at 643 markers, unchanged from the fifth: 464 metal
+spacing, 64 end-of-line keep-out, 51 shorts and 45 rechecks, 562 of them on M1 and M2 and 313 on clock-tree nets,
+mostly against the rails. So the clock nets were not the cause of the stop.
+
+``SIGNOFF PASS tile`` (29 passed) on that database: setup +12.6 ps, hold +3.6 ps, 448.07 mW, cell area 4,515 um2,
+wire 303,866 um; ``routing`` 6 of 6 passed with the note that nets with a non-default rule were held to the LEF's
+spacing, not to that rule's, and ``drc`` passed on 161 of the die's 803 windows. So the router's markers are, as
+far as sign-off reads them, the tree's double spacing; the 51 shorts in the router's report are not explained by
+that and were not looked into further.
 
 The top's hold-buffer share on r16's routed tile (``scripts/hold_buffer_area.tcl`` on ``7_route.odb``, before the
 change order): 1,222 hold buffers, 121.1 of 4,500.5 um2, 2.69% (nodelet 2.11%, tile 2.21%).
@@ -89,11 +97,11 @@ What stands
 
 - The nodelet repeats r14 in a make run from an empty folder on this machine (this time) and passes sign-off,
   also under the release bars.
-- The tile's flow up to detailed routing gives a clean route (0 markers), and the first change order's database,
-  with 661 markers, passed sign-off's timing checks; the tile's change order is what stands between the current
-  flow and a signed-off tile. Its stop on ``DRT-1231`` repeats on the same pin in both forms and is not caused by
-  the nets rerouted around the new cells, nor by the clock tree's nets; the pin's own net (the scan enable of the
-  network buffer) has not been looked into.
-- Not run on r16's tile: its sign-off (stopped before its routing check on the first change order's database),
-  flat timing, the partition skew measurement, shift IR, the IR maps and the views. No figure of the README
-  comes from r16's tile except the hold-buffer share above.
+- Both levels of r16 pass their sign-off run. The tile's change order stops on ``DRT-1231`` on the same pin in
+  both forms, not because of the nets rerouted around the new cells nor of the clock tree's nets, and reaches a
+  database only through its whole-tile route; the pin's own net (a scan enable of the network buffer) has not
+  been looked into.
+- ``make measure`` in r16's run: hold buffers nodelet 2.11%, top 3.00%, tile 2.27% (met, under 8%); SLVT share
+  8.65%, 11.83% and 9.12% (met); utilization 61.46%, 32.57% and 53.66%.
+- Not finished on r16 at this record: the rest of the project's own checks (flat timing, partition skew, shift IR, IR maps,
+  the tile's scan simulation), the tile's release run and the views.

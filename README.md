@@ -15,15 +15,15 @@ run that decided something, and small pictures of the layouts and drop maps.
 
 ## Status
 
-**Both levels of runs/r14 pass their whole sign-off run (`SIGNOFF PASS nodelet`, `SIGNOFF PASS tile`), and those
-are the databases that stand. The design is not released: `make signoff` with the current flow has not yet
-given SIGNOFF PASS at both levels, and three of the project's own measurements still miss on r14.** The closing
-make run (runs/r16, commits 113fc4a and 258b8ba, from an empty build folder) repeated r14's nodelet byte for byte
-at placement and signed it off again (`SIGNOFF PASS nodelet`, and 29 passed under the release bars). Its tile
-routed clean (0 markers) with the top's chains in leaf order and a hold margin at the nodelets' inputs, and its
-sign-off run on the first change order's database passed timing, but that change order left 661 routing markers
-after the router had stopped on `DRT-1231`; the second form of the change order met the same stop on the same pin,
-and its end had not been reached when this README was written. runs/r16 has the figures.
+**Both levels of the closing make run, runs/r16, pass their whole sign-off run: `SIGNOFF PASS nodelet` (28
+passed, and 29 under the release bars) and `SIGNOFF PASS tile` (29 passed; setup +12.6 ps, hold +3.6 ps).** The
+run is `make -j3 signoff` of commit 113fc4a from an empty build folder, with the tile's change order and what
+follows it redone by the same command of commit 258b8ba in the same folder. The design is not released: the
+project's own checks of that run had not all ended when this README was written, the tile's release run and
+views were not run on it, and three own measurements missed on r14 (below). The nodelet repeated r14 byte for
+byte at placement. The tile's change order stopped on `DRT-1231` and routed the whole tile again; its router
+ended with 643 markers, most of them the clock tree's non-default (double) spacing against the rails, which
+sign-off's routing check holds to the LEF's spacing and passed. runs/r16 has the figures.
 
 RTL freeze: the RTL of commit 84be6e7 is frozen, and no RTL has changed since. Figures come from runs/r14 (both
 levels by `make -j3 signoff` of commit f0abe4f) unless a row names another run; measurement rows marked r15 are
@@ -31,14 +31,14 @@ the current commit's scripts run on r14's databases.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, 5% OCV, 30 ps uncertainty | nodelet +11.4 ps, tile +10.6 ps (worst over every mode and corner); flat +10.6 ps | r14 sign-off; r15 `make measure-flat-timing` |
-| Hold | met at every corner | nodelet +4.7 ps; tile +3.0 ps; flat -6.5 ps at FF in func and capture on 14 port paths into the nodelets (missed), +1.3 ps at FF in shift | r14 sign-off; r15 `make measure-flat-timing` |
+| Core clock, setup at SS | 1.111 ns, 5% OCV, 30 ps uncertainty | nodelet +11.4 ps, tile +12.6 ps (worst over every mode and corner); on r14: tile +10.6 ps, flat +10.6 ps | r16 sign-off; r14 sign-off, r15 `make measure-flat-timing` |
+| Hold | met at every corner | nodelet +4.7 ps; tile +3.6 ps (r16); on r14: tile +3.0 ps, flat -6.5 ps at FF in func and capture on 14 port paths into the nodelets (missed), +1.3 ps at FF in shift | r16 and r14 sign-off; r15 `make measure-flat-timing` on r14 |
 | Contexts per nodelet | one sent and one accepted every 5 cycles | 5.00 cycles | workload run |
 | Hop latency | at most 8 edges | 7 (inner 5) | `make hop` |
 | Cells | planned from a census by unit (specification, Cell counts): nodelet 29,900, top 18,600, tile 138,200; first estimate 24,000, 10,000 and 106,000 | 29,896, 18,569 and 138,153 synthesised | r14 |
 | Outline | nodelet at most 15,000 um2, tile at most 79,500 um2 | 148.6 x 99.9 um (14,846 um2), 723.3 x 109.1 um | r14 |
 | SLVT share | at most 32% | nodelet 8.65%, top 9.57%, tile 8.80% | r14 |
-| Hold buffers | under 8% of cell area | nodelet 2.11%, tile 3.35%; top 8.70% on r14's final database (missed), 2.69% on r16's routed tile (before its change order) | r14, r16 |
+| Hold buffers | under 8% of cell area | nodelet 2.11%, top 3.00%, tile 2.27% (r16's final databases); top 8.70% on r14's | r16 `make measure-hold-buffers`; r14 |
 | Static IR, functional | 0.8% nodelet, 1.6% tile at 1.25 x peak | nodelet 0.455% / 0.487% (106.0 mW); tile 1.169% / 1.140% (448.0 mW) | r14 sign-off |
 | Static IR, shift | same shares at 50% toggle | nodelet 0.241% / 0.221%; tile 0.384% / 0.451% | r15 `make measure-shift-ir` on r14 |
 | Partition skew | 30 ps at each boundary and corner | up to 84.0 ps at SS (missed); partner aim 58 to 72 ps on estimates | r14; r15 clock stage |
@@ -67,19 +67,18 @@ the current commit's scripts run on r14's databases.
 
 ### Open
 Each is a row in `signoff/pending`.
-- A `make signoff` of the current flow that passes both levels: in r16 the tile's change order stops with
-  DRT-1231 on a scan-enable pin of the network buffer after its hold repair, and the whole-tile route that
-  follows it ended at 661 markers (437 on clock-tree nets against the rails on M1 and M2). Keeping the clock
-  tree's wires (commit 258b8ba) did not avoid the stop. The nodelet's placement did not repeat in r15a and did
-  in r16, so it is not known to repeat every time.
+- The tile's change order stops on `DRT-1231` (r16: the SE pin of `u_network_buffer.entry[931]`, in both forms)
+  and then routes the whole tile again, which took about 45 minutes; its router ends with 643 markers, mostly
+  clock-tree non-default spacing, which sign-off does not judge. The nodelet's placement did not repeat in r15a
+  and did in r16, so it is not known to repeat every time.
 - Flat hold at FF in func and capture, -6.5 ps on r14: the nodelet's Liberty hold check carries no OCV derate.
   The tile's flow now repairs its inputs into the nodelets with 13 ps of margin (r16), but no routed and
   signed-off tile carries it yet, so flat timing has not been run on one.
 - Partition skew, up to 84.0 ps (r14): the inner nodelets' partner registers spread 116 ps at SS, which the
   switch's read paths use as setup margin. Three forms of balancing have missed it (runs/r10, r11, r15).
-- The top's hold-buffer share on a signed-off database (8.70% on r14; 2.59% on r15b's and 2.69% on r16's routed
-  tile, before the change order).
-- Release 1.0 is not made, because no commit's clean `make signoff` has given the figures above at both levels.
+- The top's hold-buffer share is met on r16's signed-off tile (3.00%, `make measure-hold-buffers` in r16's run).
+- Release 1.0 is not made: r16's own checks, the tile's release run, views, IR maps and flat timing on r16's
+  databases were not finished before this landing.
 - The floorplan check has no tile targets, so the tile's LEF was read against the plan only by the reading in
   the integration notes. Liberty views carry no OCV derate (the chip must derate the tile's arcs).
 - THREADS is 16; the five-cycle rate holds for load-driven migration only while the memory latency stays under
