@@ -64,6 +64,8 @@ the current commit's scripts run on r14's databases.
 - Hand-off package read as an integrator would (doc/integration.rst, Delivered views): chain definitions carry
   each chain's shift clock and phase, mode SDC views are resolved at both corners; the faults found are rows 9 to
   15 of the design review's closure table.
+- The top's hold-buffer share: 3.00% on r16's signed-off tile (`make measure-hold-buffers` in r16's run), under 8%.
+- Both levels signed off in runs/r16 by `make signoff` (see Status for how the run was made).
 
 ### Open
 Each is a row in `signoff/pending`.
@@ -72,11 +74,10 @@ Each is a row in `signoff/pending`.
   clock-tree non-default spacing, which sign-off does not judge. The nodelet's placement did not repeat in r15a
   and did in r16, so it is not known to repeat every time.
 - Flat hold at FF in func and capture, -6.5 ps on r14: the nodelet's Liberty hold check carries no OCV derate.
-  The tile's flow now repairs its inputs into the nodelets with 13 ps of margin (r16), but no routed and
-  signed-off tile carries it yet, so flat timing has not been run on one.
+  The tile's flow now repairs its inputs into the nodelets with 13 ps of margin, and r16's signed-off tile
+  carries it, but flat timing on r16 had not ended at this landing.
 - Partition skew, up to 84.0 ps (r14): the inner nodelets' partner registers spread 116 ps at SS, which the
   switch's read paths use as setup margin. Three forms of balancing have missed it (runs/r10, r11, r15).
-- The top's hold-buffer share is met on r16's signed-off tile (3.00%, `make measure-hold-buffers` in r16's run).
 - Release 1.0 is not made: r16's own checks, the tile's release run, views, IR maps and flat timing on r16's
   databases were not finished before this landing.
 - The floorplan check has no tile targets, so the tile's LEF was read against the plan only by the reading in
