@@ -103,5 +103,7 @@ What stands
   been looked into.
 - ``make measure`` in r16's run: hold buffers nodelet 2.11%, top 3.00%, tile 2.27% (met, under 8%); SLVT share
   8.65%, 11.83% and 9.12% (met); utilization 61.46%, 32.57% and 53.66%.
-- Not finished on r16 at this record: the rest of the project's own checks (flat timing, partition skew, shift IR, IR maps,
-  the tile's scan simulation), the tile's release run and the views.
+- ``make measure-clock-skew`` in r16's run: partition skew at SS 11.2, 73.9, 64.6 and 30.8 ps in func (nodelets 0
+  to 3), up to 58.4 ps in shift, and up to 45.6 ps at FF, against 30 ps (r14: up to 84.0 ps); missed. The
+  reset simulations, hop bench, chain checks and scan simulations of both levels passed.
+- Not finished on r16 at this record: the rest of the project's own checks (flat timing, shift IR, IR maps), the tile's release run and the views.

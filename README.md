@@ -41,7 +41,7 @@ the current commit's scripts run on r14's databases.
 | Hold buffers | under 8% of cell area | nodelet 2.11%, top 3.00%, tile 2.27% (r16's final databases); top 8.70% on r14's | r16 `make measure-hold-buffers`; r14 |
 | Static IR, functional | 0.8% nodelet, 1.6% tile at 1.25 x peak | nodelet 0.455% / 0.487% (106.0 mW); tile 1.169% / 1.140% (448.0 mW) | r14 sign-off |
 | Static IR, shift | same shares at 50% toggle | nodelet 0.241% / 0.221%; tile 0.384% / 0.451% | r15 `make measure-shift-ir` on r14 |
-| Partition skew | 30 ps at each boundary and corner | up to 84.0 ps at SS (missed); partner aim 58 to 72 ps on estimates | r14; r15 clock stage |
+| Partition skew | 30 ps at each boundary and corner | up to 73.9 ps at SS and 45.6 ps at FF (missed; r14: 84.0 ps) | r16 `make measure-clock-skew` |
 | Scan | 8 chains a nodelet, 4 in the top, within 2% | 713/714 and 4 x 1,660; 36 tile chains whole and shifting, 0 unknown | r14 `make check-chains`, `make scan-sim` |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% | nodelet 30/30, 20/20, tile 29/30, 19/20 (survivors proved harmless); 99.7% to 99.8% | CI, `make formal` |
 | DRC, LVS, routing | clean | both levels clean | r14 sign-off |
@@ -76,8 +76,8 @@ Each is a row in `signoff/pending`.
 - Flat hold at FF in func and capture, -6.5 ps on r14: the nodelet's Liberty hold check carries no OCV derate.
   The tile's flow now repairs its inputs into the nodelets with 13 ps of margin, and r16's signed-off tile
   carries it, but flat timing on r16 had not ended at this landing.
-- Partition skew, up to 84.0 ps (r14): the inner nodelets' partner registers spread 116 ps at SS, which the
-  switch's read paths use as setup margin. Three forms of balancing have missed it (runs/r10, r11, r15).
+- Partition skew, up to 73.9 ps at SS on r16 (84.0 ps on r14): the inner nodelets' partner registers spread 116 ps at SS, which the
+  switch's read paths use as setup margin. Three forms of balancing have missed it (runs/r10, r11, r15 and r16).
 - Release 1.0 is not made: r16's own checks, the tile's release run, views, IR maps and flat timing on r16's
   databases were not finished before this landing.
 - The floorplan check has no tile targets, so the tile's LEF was read against the plan only by the reading in
