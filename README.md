@@ -45,7 +45,7 @@ the current commit's scripts run on r14's databases.
 | Scan | 8 chains a nodelet, 4 in the top, within 2% | 713/714 and 4 x 1,660; 36 tile chains whole and shifting, 0 unknown | r14 `make check-chains`, `make scan-sim` |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% | nodelet 30/30, 20/20, tile 29/30, 19/20 (survivors proved harmless); 99.7% to 99.8% | CI, `make formal` |
 | DRC, LVS, routing | clean | both levels clean | r14 sign-off |
-| CI | within 180 minutes | `.ci/run` on a clean clone in an empty environment: 14.5 minutes | commit da72094 |
+| CI | within 180 minutes | `.ci/run` on a clean clone in an empty environment: 38 minutes at the lowest priority beside the closing run (14.5 minutes alone on da72094); later commits change documents and pending rows only | commit 258b8ba |
 
 ### Closed
 - Specification, interface, review table, Murphi models; RTL of both levels at full size, frozen; benches,
