@@ -106,4 +106,6 @@ What stands
 - ``make measure-clock-skew`` in r16's run: partition skew at SS 11.2, 73.9, 64.6 and 30.8 ps in func (nodelets 0
   to 3), up to 58.4 ps in shift, and up to 45.6 ps at FF, against 30 ps (r14: up to 84.0 ps); missed. The
   reset simulations, hop bench, chain checks and scan simulations of both levels passed.
-- Not finished on r16 at this record: the rest of the project's own checks (flat timing, shift IR, IR maps), the tile's release run and the views.
+- ``make measure-flat-timing`` in r16's run: setup and hold met at SS in every mode and at FF in shift; hold
+  -0.60 ps at FF in func and capture (r14: -6.5 ps), missed; the path was not read before this record.
+- Not finished on r16 at this record: the rest of the project's own checks (shift IR, IR maps), the tile's release run and the views.

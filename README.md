@@ -32,7 +32,7 @@ the current commit's scripts run on r14's databases.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS | 1.111 ns, 5% OCV, 30 ps uncertainty | nodelet +11.4 ps, tile +12.6 ps (worst over every mode and corner); on r14: tile +10.6 ps, flat +10.6 ps | r16 sign-off; r14 sign-off, r15 `make measure-flat-timing` |
-| Hold | met at every corner | nodelet +4.7 ps; tile +3.6 ps (r16); on r14: tile +3.0 ps, flat -6.5 ps at FF in func and capture on 14 port paths into the nodelets (missed), +1.3 ps at FF in shift | r16 and r14 sign-off; r15 `make measure-flat-timing` on r14 |
+| Hold | met at every corner | nodelet +4.7 ps; tile +3.6 ps (r16); on r14: tile +3.0 ps, flat -0.60 ps at FF in func and capture on r16 (missed; -6.5 ps on r14), +1.3 ps at FF in shift | r16 and r14 sign-off; r15 `make measure-flat-timing` on r14 |
 | Contexts per nodelet | one sent and one accepted every 5 cycles | 5.00 cycles | workload run |
 | Hop latency | at most 8 edges | 7 (inner 5) | `make hop` |
 | Cells | planned from a census by unit (specification, Cell counts): nodelet 29,900, top 18,600, tile 138,200; first estimate 24,000, 10,000 and 106,000 | 29,896, 18,569 and 138,153 synthesised | r14 |
@@ -73,9 +73,9 @@ Each is a row in `signoff/pending`.
   and then routes the whole tile again, which took about 45 minutes; its router ends with 643 markers, mostly
   clock-tree non-default spacing, which sign-off does not judge. The nodelet's placement did not repeat in r15a
   and did in r16, so it is not known to repeat every time.
-- Flat hold at FF in func and capture, -6.5 ps on r14: the nodelet's Liberty hold check carries no OCV derate.
-  The tile's flow now repairs its inputs into the nodelets with 13 ps of margin, and r16's signed-off tile
-  carries it, but flat timing on r16 had not ended at this landing.
+- Flat hold at FF in func and capture: -0.60 ps on r16 (-6.5 ps on r14). The nodelet's Liberty hold check carries
+  no OCV derate; the tile's flow now repairs its inputs into the nodelets with 13 ps of margin, and the path that
+  still misses was not read before this landing.
 - Partition skew, up to 73.9 ps at SS on r16 (84.0 ps on r14): the inner nodelets' partner registers spread 116 ps at SS, which the
   switch's read paths use as setup margin. Three forms of balancing have missed it (runs/r10, r11, r15 and r16).
 - Release 1.0 is not made: r16's own checks, the tile's release run, views, IR maps and flat timing on r16's
