@@ -32,7 +32,7 @@ the current commit's scripts run on r14's databases.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS | 1.111 ns, 5% OCV, 30 ps uncertainty | nodelet +11.4 ps, tile +12.6 ps (worst over every mode and corner); on r14: tile +10.6 ps, flat +10.6 ps | r16 sign-off; r14 sign-off, r15 `make measure-flat-timing` |
-| Hold | met at every corner | nodelet +4.7 ps; tile +3.6 ps (r16); on r14: tile +3.0 ps, flat -0.60 ps at FF in func and capture on r16 (missed; -6.5 ps on r14), +1.3 ps at FF in shift | r16 and r14 sign-off; r15 `make measure-flat-timing` on r14 |
+| Hold | met at every corner | nodelet +4.7 ps, tile +3.6 ps (r14: +3.0 ps); flat -0.60 ps at FF in func and capture (missed; -6.5 ps on r14), +3.6 ps at FF in shift | r16 sign-off and `make measure-flat-timing` |
 | Contexts per nodelet | one sent and one accepted every 5 cycles | 5.00 cycles | workload run |
 | Hop latency | at most 8 edges | 7 (inner 5) | `make hop` |
 | Cells | planned from a census by unit (specification, Cell counts): nodelet 29,900, top 18,600, tile 138,200; first estimate 24,000, 10,000 and 106,000 | 29,896, 18,569 and 138,153 synthesised | r14 |
