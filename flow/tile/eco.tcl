@@ -349,6 +349,130 @@ proc eco_neighbour_nets {block before} {
   return $found
 }
 
+# Flat timing of r16's signed-off databases missed hold at FF by 0.60 ps on one path, from mem3_req_ready
+# into nodelet 3's skid register (u_mem_port.skid_valid), while the flow had repaired the nodelets' inputs
+# against the 13 ps margin of constraints/tile/hold_margins.sdc. This stage judges its hold repair on the
+# extraction from before it and on estimates of the new nets, and r16's change order then routed the whole
+# tile again; a new route moved slack by some 7 ps either way on the nodelet's change order (flow/lib/eco.tcl).
+# So the change order repairs those inputs against a margin 7 ps larger. The earlier stages keep 13 ps: their file is an input
+# of every stage from global placement on, and this stage is the last to repair hold.
+set eco_nodelet_input_hold_margin 20
+
+proc eco_repair_hold {} {
+  global hold_margin_files eco_nodelet_input_hold_margin
+  foreach file $hold_margin_files {
+    read_sdc $file
+  }
+  set inputs {}
+  for {set index 0} {$index < 4} {incr index} {
+    lappend inputs {*}[get_ports [list mem${index}_req_ready mem${index}_rsp_valid mem${index}_rsp_data[*] \
+      mem${index}_rsp_tag[*] mem${index}_idle]]
+  }
+  for {set chain 0} {$chain < 32} {incr chain} {
+    lappend inputs [get_ports scan_in[$chain]]
+  }
+  set_input_delay {*}[at_mean_arrival clk] -min -$eco_nodelet_input_hold_margin -add_delay $inputs
+  puts "hold repair: [llength $inputs] nodelet inputs repaired against a margin of $eco_nodelet_input_hold_margin ps"
+  set files $hold_margin_files
+  set hold_margin_files {}
+  repair_hold
+  set hold_margin_files $files
+}
+
+# The clock tree's non-default rule (double spacing) is taken off every net before the change order's
+# detailed route. r16's change order kept the tree's wires, yet the router routed again 97 of the 107 nets
+# that carry the rule, and ended with 643 markers through its last passes, in both forms of the stage:
+# 382 of them the rule's spacing between those nets and the M1 and M2 rails, and 51 shorts among the
+# rest, against r16's detailed route, which had ended with none. Sign-off holds those nets to the LEF's
+# spacing, which the router then holds them to as well. The stage prints how many of the nets' wires the
+# router changed.
+proc eco_drop_ndr {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      dict set found [$net getName] [eco_wire_figure $net]
+    }
+  }
+  puts "non-default rule taken off [dict size $found] nets"
+  return $found
+}
+
+proc eco_wire_figure {net} {
+  set wire [$net getWire]
+  return [expr {$wire eq "NULL" ? "none" : "[$wire length] [$wire count]"}]
+}
+
+# the signal nets that the router's marker report names, supplies and special nets left out
+proc eco_marked_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [split $sources " "] {
+      if {![regexp {^net:(.+)$} $source -> name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        puts "router report names net $name, which the design lacks"
+      } elseif {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $stream
+  return $nets
+}
+
+# One detailed route of the change order, its messages also kept in logs/8_eco_route_NAME.log. The router
+# can stop with DRT-1231 (a pin with no access point) on a cell that the change order did not touch, as
+# r15b's and both of r16's change orders did; then the wires of every net on that cell are taken off too,
+# and the route is run again, up to three times.
+proc eco_detailed_route {name} {
+  global out
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    file delete -force $out/reports/eco_drc.rpt
+    set log $out/logs/8_eco_route_${name}_$attempt.log
+    if {![catch {tee -file $log {detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1 \
+        -drc_report_iter_step 5 -droute_end_iter 8}} message]} {
+      return
+    }
+    set stream [open $log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 3} {
+      error "detailed route stopped: $message"
+    }
+    foreach {line pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names pin $pin, whose cell the design lacks"
+      }
+      set destroyed 0
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial] &&
+            [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr destroyed
+        }
+      }
+      puts "detailed route $name, attempt $attempt: DRT-1231 on $pin; wires taken off the $destroyed nets of [$inst getName]"
+    }
+  }
+}
+
 proc eco_hold_repair {} {
   global out hold_margin eco_hold_margin
   set block [ord::get_db_block]
@@ -370,9 +494,10 @@ proc eco_hold_repair {} {
   # in shift at sign-off (second route, rebuilt nodelet).
   set_input_delay {*}[at_mean_arrival scan_clk_even] -min 0 -add_delay \
     [get_ports -filter "direction == input" {net_in_* net_out_credit net_out_rx_init mem0_* mem2_*}]
-  # repair_hold reads the flow's hold margins (constraints/tile/hold_margins.sdc) after these lines.
+  # repair_hold reads the flow's hold margins (constraints/tile/hold_margins.sdc) after these lines;
+  # eco_repair_hold raises the nodelets' inputs' margin on top of them.
   set hold_margin $eco_hold_margin
-  repair_hold
+  eco_repair_hold
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -430,12 +555,13 @@ proc eco_hold_repair {} {
     to route ($destroyed wires taken off, $unwired without wires)"
   global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
   report_eco_slack "after hold repair, on the extraction and the estimates of new nets"
+  set rule_nets [eco_drop_ndr]
   # ends before the router's stubborn-tile passes, as the tile's detailed route does (flow/tile/detail_route.tcl)
-  # If the router still stops on a pin without access point, every signal wire is taken off and the whole
-  # tile is routed again along the updated global route, as the nodelet's change order does.
-  if {[catch {detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1 -drc_report_iter_step 5 \
-      -droute_end_iter 8} message]} {
-    puts "detailed route stopped: $message; every signal wire but the clock tree's is taken off and the tile routed again"
+  # If the router still stops on a pin without access point after three attempts, every signal wire is
+  # taken off and the whole tile is routed again along the updated global route, as the nodelet's change
+  # order does.
+  if {[catch {eco_detailed_route first} message]} {
+    puts "$message; every signal wire but the clock tree's is taken off and the tile routed again"
     set destroyed 0
     foreach net [$block getNets] {
       if {[eco_keeps_wire $net]} {
@@ -447,8 +573,29 @@ proc eco_hold_repair {} {
       }
     }
     puts "wires taken off $destroyed nets"
-    detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1 -drc_report_iter_step 5 -droute_end_iter 8
+    eco_detailed_route whole
   }
+  # Markers left: those nets' wires are taken off and routed again from a new global route, once, as the
+  # tile's detailed route does.
+  set marked [eco_marked_nets $out/reports/eco_drc.rpt]
+  if {[dict size $marked]} {
+    puts "leftover markers: [dict size $marked] nets routed again"
+    global_route -start_incremental
+    dict for {name net} $marked {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -congestion_report_file $out/reports/congestion_eco_markers.rpt
+    eco_detailed_route markers
+  }
+  set changed 0
+  dict for {name figure} $rule_nets {
+    if {[eco_wire_figure [[ord::get_db_block] findNet $name]] ne $figure} {
+      incr changed
+    }
+  }
+  puts "nets that had the non-default rule: $changed of [dict size $rule_nets] with their wires changed by the router"
   check_antennas -report_file $out/reports/eco_antennas.rpt
   global_connect
 }
