@@ -379,6 +379,48 @@ proc eco_repair_hold {} {
   set hold_margin_files $files
 }
 
+# repair_timing -hold leaves some endpoints below its margin (RSZ-0064) without a buffer on them: r16's change
+# order left u_nodelet3/mem_req_ready 5.2 ps below its margin, and flat timing missed hold at FF by 0.60 ps on
+# the path through that pin, which the tile's sign-off passed at +8.5 ps. Each endpoint left below the margin
+# at the fast corner takes a BUFx2 in front of its pin (about 12 ps at FF and 30 ps at SS), one a round, up to
+# three rounds, where setup to the pin has at least the stage's aim and 40 ps to spare at every corner.
+set eco_leftover_cell BUFx2_ASAP7_75t_R
+set eco_leftover_setup_room 40.0
+
+proc eco_hold_leftovers {} {
+  global eco_hold_margin eco_setup_aim eco_leftover_cell eco_leftover_setup_room
+  set inserted 0
+  for {set round 0} {$round < 3} {incr round} {
+    set count 0
+    foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 50 -endpoint_path_count 1 \
+        -slack_max $eco_hold_margin] {
+      set pin [$path_end pin]
+      set name [get_full_name $pin]
+      set setup [find_timing_paths -path_delay max -to [get_pins $name] -group_path_count 1]
+      set room [expr {[llength $setup] ? [[lindex $setup 0] slack] * 1e12 : 1e6}]
+      if {$room < $eco_setup_aim + $eco_leftover_setup_room} {
+        puts [format "hold leftover: %s at %.2f ps, left alone (setup %.2f ps)" $name [expr {[$path_end slack] * 1e12}] $room]
+        continue
+      }
+      set net [get_nets -of_objects [get_pins $name]]
+      if {[catch {insert_buffer -buffer_cell $eco_leftover_cell -net $net -load_pins [get_pins $name] \
+          -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted} message]} {
+        puts "hold leftover: $name, no buffer inserted: $message"
+        continue
+      }
+      puts [format "hold leftover: %s at %.2f ps (setup %.2f ps), %s inserted" $name [expr {[$path_end slack] * 1e12}] \
+        $room eco_hold_$inserted]
+      incr inserted
+      incr count
+    }
+    if {!$count} {
+      break
+    }
+  }
+  puts "hold leftovers: $inserted buffers inserted"
+  report_worst_slack -min
+}
+
 # The clock tree's non-default rule (double spacing) is taken off every net before the change order's
 # detailed route. r16's change order kept the tree's wires, yet the router routed again 97 of the 107 nets
 # that carry the rule, and ended with 643 markers through its last passes, in both forms of the stage:
@@ -444,8 +486,9 @@ proc eco_detailed_route {name} {
   for {set attempt 1} {1} {incr attempt} {
     file delete -force $out/reports/eco_drc.rpt
     set log $out/logs/8_eco_route_${name}_$attempt.log
-    if {![catch {tee -file $log {detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1 \
-        -drc_report_iter_step 5 -droute_end_iter 8}} message]} {
+    # tee takes the command as a list and substitutes nothing in it
+    if {![catch {tee -file $log [list detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1 \
+        -drc_report_iter_step 5 -droute_end_iter 8]} message]} {
       return
     }
     set stream [open $log]
@@ -498,6 +541,7 @@ proc eco_hold_repair {} {
   # eco_repair_hold raises the nodelets' inputs' margin on top of them.
   set hold_margin $eco_hold_margin
   eco_repair_hold
+  eco_hold_leftovers
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
