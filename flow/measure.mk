@@ -28,13 +28,13 @@ measure_spef = $(or $(wildcard $(1)/$(2)_$(3).spef),$(1)/$(2).spef)
 .PHONY: FORCE measure measure-fails measure-slvt measure-slvt-fails measure-hold-buffers measure-hold-buffers-fails \
   measure-utilization measure-utilization-fails measure-clock-skew measure-clock-skew-fails measure-flat-timing \
   measure-flat-timing-fails measure-shift-ir measure-shift-ir-fails measure-ir-maps measure-ir-maps-fails \
-  measure-shift-ir-sessions
+  measure-shift-ir-sessions measure-route-markers measure-route-markers-fails
 
 measure: measure-slvt measure-hold-buffers measure-utilization measure-clock-skew measure-flat-timing \
-  measure-shift-ir measure-ir-maps
+  measure-shift-ir measure-ir-maps measure-route-markers
 
 measure-fails: measure-slvt-fails measure-hold-buffers-fails measure-utilization-fails measure-clock-skew-fails \
-  measure-flat-timing-fails measure-shift-ir-fails measure-ir-maps-fails
+  measure-flat-timing-fails measure-shift-ir-fails measure-ir-maps-fails measure-route-markers-fails
 
 # Sessions of a check write a log each and never stop make, so that every corner and mode is
 # reported; the check then fails unless each log ends in PASS. $(1) check, $(2) logs.
@@ -70,6 +70,19 @@ measure-hold-buffers:
 
 measure-utilization:
 	$(MEASURE_LEVELS) $(MEASURE_OPENROAD) scripts/utilization.tcl
+
+# markers that each level's last route (its change order) left
+MEASURE_ROUTE_LOGS ?= nodelet=build/nodelet/logs/8_eco.log tile=build/tile/logs/8_eco.log
+
+measure-route-markers:
+	$(PYTHON_EXE) scripts/route_markers.py $(MEASURE_ROUTE_LOGS)
+
+# a log whose last count is r16's change order's
+measure-route-markers-fails:
+	@mkdir -p $(MEASURE_WORK)
+	! $(PYTHON_EXE) scripts/route_markers.py nodelet=build/nodelet/logs/8_eco.log \
+	  tile=tests/cases/route_markers_open.log > $(MEASURE_WORK)/route_markers_fails.log 2>&1
+	$(call measure_rejects,$(MEASURE_WORK)/route_markers_fails.log,last count)
 
 # Each is run on a copy of the nodelet made bad by a case in tests/cases. No rule here names a
 # database as a prerequisite, so that a check never starts the flow's own stages.

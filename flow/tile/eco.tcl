@@ -392,14 +392,17 @@ proc eco_hold_leftovers {} {
   set inserted 0
   for {set round 0} {$round < 3} {incr round} {
     set count 0
+    # the paths found are read before any insertion, which deletes them
+    set ends {}
     foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 50 -endpoint_path_count 1 \
         -slack_max $eco_hold_margin] {
-      set pin [$path_end pin]
-      set name [get_full_name $pin]
+      lappend ends [get_full_name [$path_end pin]] [$path_end slack]
+    }
+    foreach {name slack} $ends {
       set setup [find_timing_paths -path_delay max -to [get_pins $name] -group_path_count 1]
       set room [expr {[llength $setup] ? [[lindex $setup 0] slack] * 1e12 : 1e6}]
       if {$room < $eco_setup_aim + $eco_leftover_setup_room} {
-        puts [format "hold leftover: %s at %.2f ps, left alone (setup %.2f ps)" $name [expr {[$path_end slack] * 1e12}] $room]
+        puts [format "hold leftover: %s at %.2f ps, left alone (setup %.2f ps)" $name [expr {$slack * 1e12}] $room]
         continue
       }
       set net [get_nets -of_objects [get_pins $name]]
@@ -408,7 +411,7 @@ proc eco_hold_leftovers {} {
         puts "hold leftover: $name, no buffer inserted: $message"
         continue
       }
-      puts [format "hold leftover: %s at %.2f ps (setup %.2f ps), %s inserted" $name [expr {[$path_end slack] * 1e12}] \
+      puts [format "hold leftover: %s at %.2f ps (setup %.2f ps), %s inserted" $name [expr {$slack * 1e12}] \
         $room eco_hold_$inserted]
       incr inserted
       incr count
