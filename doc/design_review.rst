@@ -349,3 +349,31 @@ of runs, and r15 is the closing ``make signoff`` from an empty build folder.
      - low
      - The margins are read only just before each hold repair, after which no stage reads its constraints.
      - the change order on r15b's routed tile
+   * - 19
+     - r16's signed-off tile carried 643 markers that the router of its change order had left, 51 of them shorts
+       (21 between signal nets, 25 between a signal net and a rail), the rest mostly the clock tree's
+       non-default spacing against the M1 and M2 rails. Sign-off's design-rule deck runs on a sample of the
+       die's windows and passed, and no check of the project read the router's count.
+     - high
+     - The change order takes the clock tree's non-default rule off before its route (sign-off holds those nets
+       to the LEF's spacing), answers ``DRT-1231`` by taking off the wires of the named cell's nets and routing
+       again, and routes the nets of any leftover marker once more. ``make measure-route-markers`` fails when
+       the last route of either level leaves a marker (r16's tile: 643).
+     - r17's change order (0 markers), ``make measure-route-markers`` and ``make measure-route-markers-fails``
+   * - 20
+     - Flat timing missed hold at FF by 0.60 ps from ``mem3_req_ready`` into nodelet 3 (r16). Hold repair had left
+       the pin ``u_nodelet3/mem_req_ready`` below its margin with no buffer on it (``RSZ-0064``), in r16 and again
+       at a margin 7 ps larger; the tile's sign-off passed the same path at +8.5 ps.
+     - high
+     - An endpoint that hold repair leaves below its margin at the fast corner takes a BUFx2 in front of its pin
+       where setup to the pin has the stage's aim and 40 ps to spare (r17: ``u_nodelet3/mem_req_ready`` and
+       ``u_nodelet0/mem_req_ready``).
+     - r17's ``make measure-flat-timing``
+   * - 21
+     - Two faults of r17's first change orders: the router's command, given to ``tee`` in braces, kept
+       ``$out`` unsubstituted, so the route that had converged to 0 markers failed to write its report
+       (``ODB-0269``) and the stage fell back to a whole-tile route; and the leftover-hold step read path objects
+       that its own buffer insertion had deleted (signal 11).
+     - medium
+     - ``tee`` gets the command as a list; the leftover endpoints are read by name before any insertion.
+     - r17's change order

@@ -349,35 +349,12 @@ proc eco_neighbour_nets {block before} {
   return $found
 }
 
-# Flat timing of r16's signed-off databases missed hold at FF by 0.60 ps on one path, from mem3_req_ready
-# into nodelet 3's skid register (u_mem_port.skid_valid), while the flow had repaired the nodelets' inputs
-# against the 13 ps margin of constraints/tile/hold_margins.sdc. This stage judges its hold repair on the
-# extraction from before it and on estimates of the new nets, and r16's change order then routed the whole
-# tile again; a new route moved slack by some 7 ps either way on the nodelet's change order (flow/lib/eco.tcl).
-# So the change order repairs those inputs against a margin 7 ps larger. The earlier stages keep 13 ps: their file is an input
-# of every stage from global placement on, and this stage is the last to repair hold.
-set eco_nodelet_input_hold_margin 20
-
-proc eco_repair_hold {} {
-  global hold_margin_files eco_nodelet_input_hold_margin
-  foreach file $hold_margin_files {
-    read_sdc $file
-  }
-  set inputs {}
-  for {set index 0} {$index < 4} {incr index} {
-    lappend inputs {*}[get_ports [list mem${index}_req_ready mem${index}_rsp_valid mem${index}_rsp_data[*] \
-      mem${index}_rsp_tag[*] mem${index}_idle]]
-  }
-  for {set chain 0} {$chain < 32} {incr chain} {
-    lappend inputs [get_ports scan_in[$chain]]
-  }
-  set_input_delay {*}[at_mean_arrival clk] -min -$eco_nodelet_input_hold_margin -add_delay $inputs
-  puts "hold repair: [llength $inputs] nodelet inputs repaired against a margin of $eco_nodelet_input_hold_margin ps"
-  set files $hold_margin_files
-  set hold_margin_files {}
-  repair_hold
-  set hold_margin_files $files
-}
+# The nodelets' inputs keep the 13 ps hold margin of constraints/tile/hold_margins.sdc here too. r17's change
+# order repaired them against 20 ps, to cover the 0.60 ps by which flat timing had missed hold at FF on r16; that
+# put a delay cell (108 ps at SS) and a buffer on mem1_req_ready, and flat timing then missed setup at SS by
+# 8.2 ps on the paths from it into nodelet 1, since the nodelet's Liberty setup arcs, like its hold arcs, carry
+# none of the 5% derate of its internal paths. The one path that had missed hold went through a pin that hold
+# repair had left below its margin without a buffer, which eco_hold_leftovers below mends by itself.
 
 # repair_timing -hold leaves some endpoints below its margin (RSZ-0064) without a buffer on them: r16's change
 # order left u_nodelet3/mem_req_ready 5.2 ps below its margin, and flat timing missed hold at FF by 0.60 ps on
@@ -540,10 +517,9 @@ proc eco_hold_repair {} {
   # in shift at sign-off (second route, rebuilt nodelet).
   set_input_delay {*}[at_mean_arrival scan_clk_even] -min 0 -add_delay \
     [get_ports -filter "direction == input" {net_in_* net_out_credit net_out_rx_init mem0_* mem2_*}]
-  # repair_hold reads the flow's hold margins (constraints/tile/hold_margins.sdc) after these lines;
-  # eco_repair_hold raises the nodelets' inputs' margin on top of them.
+  # repair_hold reads the flow's hold margins (constraints/tile/hold_margins.sdc) after these lines.
   set hold_margin $eco_hold_margin
-  eco_repair_hold
+  repair_hold
   eco_hold_leftovers
   set locked {}
   foreach inst [$block getInsts] {
