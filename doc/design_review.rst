@@ -340,8 +340,12 @@ of runs, and r15 is the closing ``make signoff`` from an empty build folder.
        updated global route. On r15b's routed tile that second route passed the pin and reached 1,880 markers
        after its second pass, and was then stopped to free its cores. In r16 the stop came on another pin
        (``u_network_buffer.entry[931]``, SE) in both forms of the change order, and the first form's whole-tile
-       route ended at 661 markers, 437 of them on clock-tree nets against the rails (runs/r16).
-     - r16's change order (fails)
+       route ended at 661 markers, 437 of them on clock-tree nets against the rails (runs/r16). From commit
+       c76564c the clock tree's non-default rule is taken off before the change order's route, and a stop on
+       ``DRT-1231`` takes off the wires of the named cell's nets and routes again (up to three times) before
+       the whole-tile route. In r17 and r18 the route met no ``DRT-1231`` and ended at 0 markers in about 11
+       minutes; the retry itself has not been exercised on the tile.
+     - r16's change order (fails); r17's and r18's (0 markers)
    * - 18
      - The flow's margin constraints, first read with the budgets by every stage, stopped the change order at
        its second reading of the budgets: the sign-off helper refuses to set ``scan_in[8]``'s input delay again

@@ -5,8 +5,9 @@ The tile is delivered as one hardened block, 721.572 x 109.08 um in r14, with it
 draws its supply from its own M8 and M9 mesh under the chip's bumps, takes one core clock and two shift clocks at
 the south edge, and talks to the chip over four memory channels on the south edge and one network port on the north
 edge. This chapter gives what the chip around the tile must provide and what it may rely on. Ports, packets and
-registers are in the Interface chapter. Figures marked r14 come from the run of that name, whose databases the
-delivered views were written from.
+registers are in the Interface chapter. Release 1.0 comes from run r18. Figures marked r18 come from that run.
+Figures marked r14 come from the run whose delivered views were read under Delivered views. Both runs' sign-off
+gives the same die, 78,709 um2.
 
 Placement in the strip
 ----------------------
@@ -177,7 +178,14 @@ limits.
      - 421.5, 442.5; 303.1, 316.8; 234.6, 244.1
 
 The sign-off figures are rising-edge arrivals at the 6,641 clock pins of the top's registers, each taken midway
-between its early and its late arrival. ``scan_clk_odd`` reaches only the registers of ``u_nodelet1`` and
+between its early and its late arrival. On r18 (``make measure-clock-skew``, taken the same way):
+
+- ``clk`` at SS: 622.8 to 766.9 ps, mean 693.9 ps.
+- ``clk`` at FF: 336.8 to 422.8 ps, mean 378.1 ps.
+- ``scan_clk_even`` at SS: 757.9 to 783.6 ps, mean 767.0 ps.
+- ``scan_clk_even`` at FF: 419.8 to 439.3 ps, mean 425.8 ps.
+
+TT and the Liberty columns were not measured again on r18. ``scan_clk_odd`` reaches only the registers of ``u_nodelet1`` and
 ``u_nodelet3``, so only the views give its insertion delay.
 
 The chip's tree must bring the edge to the tile's ``clk`` pin one insertion delay ahead of the registers on the other
@@ -356,7 +364,7 @@ simulates. The drops of the two levels add, and the limit is shared as 0.8% for 
 Shift at 50% flop toggle is held to the same shares on the same grid. The chip's grid above the bumps is not
 included.
 
-.. list-table:: Static IR drop (r14)
+.. list-table:: Static IR drop (r18)
    :header-rows: 1
 
    * - Level
@@ -378,21 +386,22 @@ included.
      - 0.221%
      - pass (``make measure-shift-ir``)
    * - tile
-     - functional, 448.0 mW
+     - functional, 448.1 mW
      - 1.6%
      - 1.169%
-     - 1.140%
+     - 1.141%
      - pass (sign-off)
    * - tile
      - shift, 50% toggle
      - 1.6%
-     - 0.659%
-     - 1.640%
-     - VSS missed (``make measure-shift-ir``)
+     - 0.383%
+     - 0.454%
+     - pass (``make measure-shift-ir``)
 
-Added, the functional drops reach 1.624% (VDD) and 1.627% (VSS) of the 2.4%, and the shift drops 0.900% and 1.861%.
-The tile's worst VSS node in shift is on an M1 rail at the west end of a band row under ``u_nodelet3``
-(570.97, 5.94 um), with a like spot under ``u_nodelet1``.
+Added, the functional drops reach 1.624% (VDD) and 1.628% (VSS) of the 2.4%, and the shift drops 0.624% and 0.675%.
+The drop maps of both modes at both levels are ``runs/tile_ir_func.png``, ``runs/tile_ir_shift.png``,
+``runs/nodelet_ir_func.png`` and ``runs/nodelet_ir_shift.png`` (r18). The tile's maps draw each nodelet's own
+drop inside its outline.
 
 Estimates
 ---------
@@ -418,30 +427,23 @@ the nodelet, so the five-cycle rate holds for load-driven migration only while t
 rate in proportion. Once two nodelets overflow, they share the overflow queue's one context every five cycles, and a
 bench run measured 9.82 cycles a context in that state (Specification, Overflow queue).
 
-The tile is not signed off in full. Both sign-off runs pass (r14), and these project measurements still miss:
+The tile is not signed off in full. Both sign-off runs of r18 pass, and one project measurement still misses:
 
-.. list-table:: Open misses (r14)
+.. list-table:: Open misses (r18)
    :header-rows: 1
 
    * - Measurement
      - Target
-     - r14
-   * - flat timing, hold at FF
-     - met
-     - -10.2 ps in shift (``net_in_init`` into the switch), -2.5 ps in func and capture (``scan_in[7]`` into
-       ``u_nodelet0``); setup met
+     - r18
    * - skew between partitions
      - 30 ps
-     - up to 84.0 ps at SS (``u_nodelet2``) in func and capture, 42.8 ps in shift
-   * - hold buffers of the top
-     - under 8% of cell area
-     - 8.70%
-   * - tile drop in shift
-     - 1.6%
-     - VSS 1.640%
-   * - cells
-     - about 24,000 a nodelet, 10,000 in the top
-     - 29,910 synthesised in a nodelet, 20,492 placed in the top
+     - in func and capture, 9.0, 74.9, 65.2 and 30.8 ps at SS (nodelets 0 to 3) and up to 45.8 ps at FF; in
+       shift, up to 57.3 ps at SS
+
+The r14 misses of flat timing, the top's hold buffers and the tile's shift drop are closed in r18. Flat timing
+gives setup +8.0 ps at SS and hold +4.7 ps (func) and +3.7 ps (shift) at FF. The top's hold buffers are 3.00% of its
+cell area, and the shift drop is given under Power. The cell counts are planned from a census (Specification,
+Cell counts).
 
 The chip must also allow for these properties of the delivered views:
 

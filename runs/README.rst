@@ -10,8 +10,10 @@ signed-off tiles are r10's routed database with the change-order stages of commi
 the change-order stage of commit b975c61 and the nodelet rebuilt by make), r13 from commits 77334c9 to 08a48a9 (the tile
 by make from synthesis on r12's nodelet), r14 from commit f0abe4f (both levels by ``make -j3 signoff`` from an empty
 build folder), r15a from commit df980c0 (``make -j3 signoff`` from an empty build folder), r15b from commit 1a051d3
-(the tile from its clock stage on r14's nodelet and placement) and r16 from commit 113fc4a (``make -j3 signoff``
-from an empty build folder) with the tile's change order again from commit 258b8ba.
+(the tile from its clock stage on r14's nodelet and placement), r16 from commit 113fc4a (``make -j3 signoff``
+from an empty build folder) with the tile's change order again from commit 258b8ba, r17 from commit 42d0947 and
+r18 from commit 9682ce1 (each ``make -j3 signoff`` in a copy of the previous run's folder, which redid the tile's
+change order and what follows it).
 
 .. list-table::
    :header-rows: 1
@@ -403,3 +405,30 @@ from an empty build folder) with the tile's change order again from commit 258b8
      - 0
      - 661 router markers after the whole-tile route
      -
+   * - r16, the same, change order again (commit 258b8ba), and sign-off
+     - tile
+     - sign-off (SIGNOFF PASS)
+     - +12.6
+     - 0
+     - +3.6
+     - 0
+     - 643 router markers (51 shorts) left by the whole-tile route; sign-off's deck passed on 161 of 803 windows
+     - 4,515
+   * - r17, change order with the tree's non-default rule off and a 20 ps margin on the nodelets' inputs
+     - tile
+     - sign-off (SIGNOFF PASS); flat setup at SS -8.24 ps
+     - +11.2
+     - 0
+     - +3.6
+     - 0
+     - 0 router markers
+     - 4,524
+   * - r18, the same at the flow's 13 ps margin with leftover-pin buffers (release 1.0)
+     - tile
+     - sign-off (SIGNOFF PASS); flat timing met
+     - +11.2
+     - 0
+     - +3.7
+     - 0
+     - 0 router markers
+     - 4,515
