@@ -7,82 +7,80 @@ five 128-bit flits and the instruction runs at its home. A five-port credit-base
 and the chip network, with a shared 25-context overflow queue and a decoder for in-band configuration packets. The
 design has two levels: the `nodelet`, hardened once and placed four times, and the `tile`.
 
-![Signed-off tile of runs/r14 (make of commit f0abe4f from an empty build folder): four nodelets on the south band, the top's logic and overflow memory in the center](runs/tile_final.png)
+![The tile of release 1.0 (runs/r18): four nodelets on the south band, the top's logic and overflow memory in the center](runs/tile_final.png)
 
 The documents are in `doc/` (reStructuredText): the specification, the interface, the protocol models, the
 design-review table and the integration notes for the chip team. `runs/` holds the table of runs, a record of each
 run that decided something, and small pictures of the layouts and drop maps.
 
-## Status
+## Release 1.0
 
-**Both levels of the closing make run, runs/r16, pass their whole sign-off run: `SIGNOFF PASS nodelet` (28
-passed, and 29 under the release bars) and `SIGNOFF PASS tile` (29 passed; setup +12.6 ps, hold +3.6 ps).** The
-run is `make -j3 signoff` of commit 113fc4a from an empty build folder, with the tile's change order and what
-follows it redone by the same command of commit 258b8ba in the same folder. The design is not released: the
-project's own checks of that run had not all ended when this README was written, the tile's release run and
-views were not run on it, and three own measurements missed on r14 (below). The nodelet repeated r14 byte for
-byte at placement. The tile's change order stopped on `DRT-1231` and routed the whole tile again; its router
-ended with 643 markers, most of them the clock tree's non-default (double) spacing against the rails, which
-sign-off's routing check holds to the LEF's spacing and passed. runs/r16 has the figures.
+Release 1.0 is tag `v1.0`. Its figures come from runs/r18: `make -j3 signoff` of commit 9682ce1, whose flow,
+constraints and RTL the release commit carries unchanged (later commits change documents, run records, pictures,
+`runs/signoff.csv` and pending rows only). r18 ran in a copy of the previous run's build folder, which descends
+from r16's make of commit 113fc4a from an empty folder. make redid the tile's change order and everything after
+it, and every earlier stage's stamp matched. A make of the release commit from an empty folder was not run.
 
-RTL freeze: the RTL of commit 84be6e7 is frozen, and no RTL has changed since. Figures come from runs/r14 (both
-levels by `make -j3 signoff` of commit f0abe4f) unless a row names another run; measurement rows marked r15 are
-the current commit's scripts run on r14's databases.
+**Both levels pass sign-off: `SIGNOFF PASS nodelet` (28 passed) and `SIGNOFF PASS tile` (29 passed).** Under the
+release bars (`signoff run signoff/NAME.toml --release` on r18's build), the results are `SIGNOFF PASS nodelet` (29 passed) and
+`SIGNOFF PASS tile` (30 passed, its `record` check comparing the figures with `runs/signoff.csv`). Every project check passes except partition skew, so `make signoff` ends in error on its `measure`
+check. **The design is therefore not signed off in full.** Partition skew is up to 74.9 ps against 30 ps. Three
+forms of balancing have missed it, and it stays listed with its cause.
 
-| Target | Specification | Measured | Run |
+RTL freeze: the RTL of commit 84be6e7 is frozen, and no RTL has changed since.
+
+| Target | Specification | Measured (r18 unless named) | Check |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, 5% OCV, 30 ps uncertainty | nodelet +11.4 ps, tile +12.6 ps (worst over every mode and corner); on r14: tile +10.6 ps, flat +10.6 ps | r16 sign-off; r14 sign-off, r15 `make measure-flat-timing` |
-| Hold | met at every corner | nodelet +4.7 ps, tile +3.6 ps (r14: +3.0 ps); flat -0.60 ps at FF in func and capture (missed; -6.5 ps on r14), +3.6 ps at FF in shift | r16 sign-off and `make measure-flat-timing` |
-| Contexts per nodelet | one sent and one accepted every 5 cycles | 5.00 cycles | workload run |
+| Core clock, setup at SS | 1.111 ns, 5% OCV, 30 ps uncertainty | nodelet +11.4 ps, tile +11.2 ps, flat +8.0 ps (worst over every mode and corner) | sign-off; `make measure-flat-timing` |
+| Hold | met at every corner | nodelet +4.7 ps, tile +3.7 ps, flat +4.7 ps in func and capture and +3.7 ps in shift at FF | sign-off; `make measure-flat-timing` |
+| Contexts per nodelet | one sent and one accepted every 5 cycles | 5.00 cycles | workload run in sign-off |
 | Hop latency | at most 8 edges | 7 (inner 5) | `make hop` |
-| Cells | planned from a census by unit (specification, Cell counts): nodelet 29,900, top 18,600, tile 138,200; first estimate 24,000, 10,000 and 106,000 | 29,896, 18,569 and 138,153 synthesised | r14 |
-| Outline | nodelet at most 15,000 um2, tile at most 79,500 um2 | 148.6 x 99.9 um (14,846 um2), 723.3 x 109.1 um | r14 |
-| SLVT share | at most 32% | nodelet 8.65%, top 9.57%, tile 8.80% | r14 |
-| Hold buffers | under 8% of cell area | nodelet 2.11%, top 3.00%, tile 2.27% (r16's final databases); top 8.70% on r14's | r16 `make measure-hold-buffers`; r14 |
-| Static IR, functional | 0.8% nodelet, 1.6% tile at 1.25 x peak | nodelet 0.455% / 0.487% (106.0 mW); tile 1.169% / 1.140% (448.0 mW) | r14 sign-off |
-| Static IR, shift | same shares at 50% toggle | nodelet 0.241% / 0.221%; tile 0.384% / 0.451% | r15 `make measure-shift-ir` on r14 |
-| Partition skew | 30 ps at each boundary and corner | up to 73.9 ps at SS and 45.6 ps at FF (missed; r14: 84.0 ps) | r16 `make measure-clock-skew` |
-| Scan | 8 chains a nodelet, 4 in the top, within 2% | 713/714 and 4 x 1,660; 36 tile chains whole and shifting, 0 unknown | r14 `make check-chains`, `make scan-sim` |
+| Cells | planned from a census by unit (specification, Cell counts): nodelet 29,900, top 18,600, tile 138,200; first estimate 24,000, 10,000 and 106,000 | 29,896, 18,569 and 138,153 synthesised | sign-off `size` |
+| Outline | nodelet at most 15,000 um2, tile at most 79,500 um2 | 14,846 um2 and 78,709 um2 | sign-off goals |
+| SLVT share | at most 32% | nodelet 8.65%, top 11.83%, tile 9.12% | `make measure-slvt` |
+| Hold buffers | under 8% of cell area | nodelet 2.11%, top 3.00%, tile 2.27% | `make measure-hold-buffers` |
+| Static IR, functional | 0.8% nodelet, 1.6% tile at 1.25 x peak | nodelet 0.455% / 0.487% (106.0 mW); tile 1.169% / 1.141% (448.1 mW) | sign-off `ir` |
+| Static IR, shift | same shares at 50% toggle | nodelet 0.241% / 0.221%; tile 0.383% / 0.454% | `make measure-shift-ir` |
+| Partition skew | 30 ps at each boundary and corner | up to 74.9 ps at SS and 45.8 ps at FF (**missed**) | `make measure-clock-skew` |
+| Scan | 8 chains a nodelet, 4 in the top, within 2% | 713/714 and 4 x 1,660; 36 tile chains whole and shifting, 0 unknown | `make check-chains`, `make scan-sim` |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% | nodelet 30/30, 20/20, tile 29/30, 19/20 (survivors proved harmless); 99.7% to 99.8% | CI, `make formal` |
-| DRC, LVS, routing | clean | both levels clean | r14 sign-off |
-| CI | within 180 minutes | `.ci/run` on a clean clone in an empty environment: 38 minutes at the lowest priority beside the closing run (14.5 minutes alone on da72094); later commits change documents and pending rows only | commit 258b8ba |
+| DRC, LVS, routing | clean | both levels pass sign-off; 0 router markers left at both levels | sign-off; `make measure-route-markers` |
+| CI | within 180 minutes | `.ci/run` on a clean clone of the release commit: not yet run when this line was written | `.ci/run` |
 
 ### Closed
 - Specification, interface, review table, Murphi models; RTL of both levels at full size, frozen; benches,
   coverage and mutants above their bars.
-- Both levels signed off in runs/r14, built by `make signoff`.
-- The top's clock tree read and written down (runs/r15): the gated input buffers of the switch run up to 128 ps
-  apart, and 3,097 of the clock stage's hold cells joined scan flops behind different gates. The chains are
-  now put in leaf order after the tree.
+- Both levels signed off by `make signoff` (runs/r14, r16, r17, r18).
+- The top's clock tree has been read and rebuilt. Its chains are put in leaf order after the tree, and the top's
+  hold-buffer share fell from 8.70% to 3.00%.
+- Flat timing is met in every mode and corner (r18). Two things closed it:
+  - the port budgets are counted from the top's registers in both analyses;
+  - the tile's flow repairs its inputs into the nodelets against a 13 ps hold margin, and puts a buffer at any pin
+    that hold repair leaves below that margin.
 - The tile's shift drop: the spot was a tie cell given input activity by the analysis, not a weak grid.
-- Flat timing counts the port budgets from the top's registers, as the tile's run and the integration notes do,
-  and reads the kit's clock gate as sign-off does.
 - The planned size, corrected from a census by unit.
-- Repeatability of the tile's stages at 12 threads (global placement, placement and the clock stage repeat r14).
-  In r16 the nodelet's placement repeated r14's byte for byte, its change order ended at r14's figures, and its
-  sign-off passed again, also under the release bars (`signoff run signoff/nodelet.toml --release`: 29 passed).
-- Hand-off package read as an integrator would (doc/integration.rst, Delivered views): chain definitions carry
-  each chain's shift clock and phase, mode SDC views are resolved at both corners; the faults found are rows 9 to
-  15 of the design review's closure table.
-- The top's hold-buffer share: 3.00% on r16's signed-off tile (`make measure-hold-buffers` in r16's run), under 8%.
-- Both levels signed off in runs/r16 by `make signoff` (see Status for how the run was made).
+- Repeatability of the stages at their pinned thread counts (the nodelet repeated r14 byte for byte in r16).
+- The tile's change order routes clean (r17, r18). It takes the clock tree's non-default rule off and answers
+  `DRT-1231`, and it ends with 0 router markers in about 11 minutes. In r16 it had left 643 markers, 51 of them
+  shorts, which sign-off's sampled deck did not see. A new check, `make measure-route-markers`, now fails on any
+  marker that the router leaves.
+- The hand-off package: `make views` builds it, and the r14 views were read as an integrator would (doc/integration.rst,
+  Delivered views). The drop maps of both modes are in runs/.
 
 ### Open
 Each is a row in `signoff/pending`.
-- The tile's change order stops on `DRT-1231` (r16: the SE pin of `u_network_buffer.entry[931]`, in both forms)
-  and then routes the whole tile again, which took about 45 minutes; its router ends with 643 markers, mostly
-  clock-tree non-default spacing, which sign-off does not judge. The nodelet's placement did not repeat in r15a
-  and did in r16, so it is not known to repeat every time.
-- Flat hold at FF in func and capture: -0.60 ps on r16 (-6.5 ps on r14). The nodelet's Liberty hold check carries
-  no OCV derate; the tile's flow now repairs its inputs into the nodelets with 13 ps of margin, and the path that
-  still misses was not read before this landing.
-- Partition skew, up to 73.9 ps at SS on r16 (84.0 ps on r14): the inner nodelets' partner registers spread 116 ps at SS, which the
-  switch's read paths use as setup margin. Three forms of balancing have missed it (runs/r10, r11, r15 and r16).
-- Release 1.0 is not made: r16's own checks, the tile's release run, views, IR maps and flat timing on r16's
-  databases were not finished before this landing.
+- Partition skew, up to 74.9 ps at SS on r18 (84.0 ps on r14). The inner nodelets' partner registers spread
+  116 ps at SS behind the switch's clock gates, and the switch's read paths use that spread as setup margin. Three
+  forms of balancing have missed it (runs/r10, r11, r15 and r16).
+- Release 1.0 does not come from a make of the release commit from an empty folder (see above).
+- The `DRT-1231` retry in the tile's change order has never had to run, so it has not been exercised.
+- r18's views were built by the same make, and the chain checks and scan simulation read them. The comparison of
+  the Liberty and mode SDC views with sign-off, and the LEF reading, were made on r14's views and were not
+  repeated.
 - The floorplan check has no tile targets, so the tile's LEF was read against the plan only by the reading in
-  the integration notes. Liberty views carry no OCV derate (the chip must derate the tile's arcs).
-- THREADS is 16; the five-cycle rate holds for load-driven migration only while the memory latency stays under
+  the integration notes.
+- The Liberty views carry no OCV derate, so the chip must derate the tile's arcs or time the tile flat.
+- THREADS is 16. The five-cycle rate holds for load-driven migration only while the memory latency stays under
   about 50 cycles (an estimate).
 
 ## Building and testing
