@@ -45,7 +45,7 @@ RTL freeze: the RTL of commit 84be6e7 is frozen, and no RTL has changed since.
 | Scan | 8 chains a nodelet, 4 in the top, within 2% | 713/714 and 4 x 1,660; 36 tile chains whole and shifting, 0 unknown | `make check-chains`, `make scan-sim` |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% | nodelet 30/30, 20/20, tile 29/30, 19/20 (survivors proved harmless); 99.7% to 99.8% | CI, `make formal` |
 | DRC, LVS, routing | clean | both levels pass sign-off; 0 router markers left at both levels | sign-off; `make measure-route-markers` |
-| CI | within 180 minutes | `.ci/run` on a clean clone of the release commit: not yet run when this line was written | `.ci/run` |
+| CI | within 180 minutes | `.ci/run` on a clean clone of commit d768218 with an empty HOME: passed in 826 s (13.8 minutes); the release commit differs from it in this line only | `.ci/run` |
 
 ### Closed
 - Specification, interface, review table, Murphi models; RTL of both levels at full size, frozen; benches,
