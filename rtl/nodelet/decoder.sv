@@ -53,6 +53,9 @@ module decoder (
   logic        is_op_imm;
   logic        is_op;
   logic        is_fence;
+  logic        is_branch;
+  logic        is_jump;
+  logic        is_jump_register;
   logic        shift_immediate;
   logic        funct7_zero;
   logic        funct7_alternate;
@@ -84,9 +87,9 @@ module decoder (
   // instruction classes
   assign is_lui = opcode == OPCODE_LUI;
   assign is_auipc = opcode == OPCODE_AUIPC;
-  assign jump = opcode == OPCODE_JAL;
-  assign jump_register = opcode == OPCODE_JALR && funct3 == 3'b000;
-  assign branch = opcode == OPCODE_BRANCH && funct3[2:1] != 2'b01;
+  assign is_jump = opcode == OPCODE_JAL;
+  assign is_jump_register = opcode == OPCODE_JALR && funct3 == 3'b000;
+  assign is_branch = opcode == OPCODE_BRANCH && funct3[2:1] != 2'b01;
   assign is_op_imm = opcode == OPCODE_OP_IMM;
   assign is_op = opcode == OPCODE_OP;
   assign is_fence = opcode == OPCODE_MISC_MEM && funct3 == 3'b000;
@@ -97,23 +100,27 @@ module decoder (
 
   assign legal_load = opcode == OPCODE_LOAD && funct3 != 3'b011 && funct3[2:1] != 2'b11;
   assign legal_store = opcode == OPCODE_STORE && funct3[2] == 1'b0 && funct3[1:0] != 2'b11;
-  assign legal_branch = branch;
+  assign legal_branch = is_branch;
   assign legal_op_imm = is_op_imm && (!shift_immediate || funct7_zero || (funct3 == 3'b101 && funct7_alternate));
   assign legal_op = is_op && (funct7_zero || (funct7_alternate && (funct3 == 3'b000 || funct3 == 3'b101)));
 
-  assign load = legal_load;
-  assign store = legal_store;
-
   // register fields in use, for the RV32E register check
-  assign uses_rd = is_lui || is_auipc || jump || jump_register || legal_load || legal_op_imm || legal_op;
-  assign uses_rs1 = jump_register || legal_branch || legal_load || legal_store || legal_op_imm || legal_op;
+  assign uses_rd = is_lui || is_auipc || is_jump || is_jump_register || legal_load || legal_op_imm || legal_op;
+  assign uses_rs1 = is_jump_register || legal_branch || legal_load || legal_store || legal_op_imm || legal_op;
   assign uses_rs2 = legal_branch || legal_store || legal_op;
   assign register_above_15 = (uses_rd && instr[11]) || (uses_rs1 && instr[19]) || (uses_rs2 && instr[24]);
 
-  assign legal = instr[1:0] == 2'b11 && !register_above_15 && (is_lui || is_auipc || jump || jump_register || legal_branch || legal_load || legal_store || legal_op_imm || legal_op || is_fence);
+  assign legal = instr[1:0] == 2'b11 && !register_above_15 && (is_lui || is_auipc || is_jump || is_jump_register || legal_branch || legal_load || legal_store || legal_op_imm || legal_op || is_fence);
 
   // ECALL, EBREAK and every illegal instruction end the thread
   assign finish = !legal;
+
+  // an instruction that ends the thread takes no other action
+  assign load = legal && legal_load;
+  assign store = legal && legal_store;
+  assign branch = legal && is_branch;
+  assign jump = legal && is_jump;
+  assign jump_register = legal && is_jump_register;
 
   assign writes_rd = legal && uses_rd && !legal_load && rd != 4'd0;
 
@@ -125,7 +132,7 @@ module decoder (
       immediate = immediate_b;
     else if (is_lui || is_auipc)
       immediate = immediate_u;
-    else if (jump)
+    else if (is_jump)
       immediate = immediate_j;
   end
 
