@@ -38,8 +38,9 @@ proc eco_repair_round {} {
   # rebuilt with its link outputs budgeted at 250 ps, this pass stopped at once with RSZ-0074 (the global
   # route of the net from relay_inner_egress_data[126]'s register reached one of its two loads) while
   # buffering, and so did a pass that only takes buffers out; then its error is printed and the stage
-  # goes on to the next pass.
-  if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 100} message]} {
+  # goes on to the next pass. Buffer removal is left out: on the nodelet of commit d8a371a it crashed the
+  # stage (signal 11 in Resizer::stitchTrees, from UnbufferMove), which no catch can stop.
+  if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal} message]} {
     puts "repair pass stopped: $message"
   }
   # At that aim the second pass's sign-off kept one port path (cfg_addr[1] to spill_base[0]) at +0.07 ps in
