@@ -67,7 +67,8 @@
       "+test=workload",
       "+test=random",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=illegal_register"
     ]
   },
   "spec": "doc/specification.rst",

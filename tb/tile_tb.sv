@@ -2045,6 +2045,116 @@ module tile_tb;
                      longest));
   endtask
 
+  // illegal register: a load or store that names a register above 15 ends its thread wherever its address is
+  // homed, sends no request and no context, and frees its slot for the next arrival
+  localparam int ILLEGAL_FORMS = 3;
+  localparam int ILLEGAL_ENABLED = 3;
+
+  function automatic bit [31:0] illegal_access(int form);
+    case (form)
+      0: return asm_lw(5'd16, GP, 0);
+      1: return asm_lw(T0, 5'd17, 0);
+      default: return asm_sw(5'd16, RA, 0);
+    endcase
+  endfunction
+
+  // local, the next nodelet of this tile, or a nodelet of another tile
+  function automatic bit [5:0] illegal_home(int n, int place);
+    case (place)
+      0: return local_home(n);
+      1: return local_home((n + 1) % NODELETS);
+      default: return far_home();
+    endcase
+  endfunction
+
+  // With every other enabled slot held by a poller, only an eviction could admit the flag setter if the ended
+  // thread kept its slot, and an eviction needs 1024 cycles of waiting.
+  task automatic check_slot_reused(string phase, int n, bit [31:0] marker, int id);
+    int seen;
+    seen = marker_cycle[n][{8'd0, marker}];
+    if (!context_sent_cycle.exists(id))
+      fail($sformatf("%s: the flag setter for nodelet %0d was never sent whole on net_in", phase, n));
+    else if (seen == 0)
+      fail($sformatf("%s: the flag setter never stored its marker %08h on mem%0d", phase, marker, n));
+    else if (seen - context_sent_cycle[id] >= EVICTION_WAIT)
+      fail($sformatf("%s: the flag setter stored its marker on mem%0d %0d cycles after it was sent, too late for a free slot",
+                     phase, n, seen - context_sent_cycle[id]));
+    else
+      $display("%s: the flag setter stored its marker on mem%0d %0d cycles after it was sent, limit %0d", phase,
+               n, seen - context_sent_cycle[id], EVICTION_WAIT - 1);
+  endtask
+
+  task automatic test_illegal_register();
+    bit [15:0] enables[NODELETS];
+    bit [31:0] program_pc[ILLEGAL_FORMS];
+
+    enables = '{16'h0013, 16'h0260, 16'h4c00, 16'h8009};
+    for (int n = 0; n < NODELETS; n++)
+      configure(TILE_ID, n, 1'b0, 4'd5, {16'd0, enables[n]});
+    wait_stream_sent(1000);
+    wait_cycles(40);
+
+    // the access, then a store of the thread ID that must never be seen
+    build_polling();
+    for (int form = 0; form < ILLEGAL_FORMS; form++) begin
+      program_builder code;
+      code = new(allocate_code(16));
+      code.put(illegal_access(form));
+      code.put(asm_sw(A5, RA, 0));
+      code.put(ECALL);
+      install_everywhere(code);
+      program_pc[form] = code.origin;
+    end
+
+    // each form meets each of the three homes on some nodelet
+    for (int form = 0; form < ILLEGAL_FORMS; form++) begin
+      string     phase;
+      bit [31:0] flag[NODELETS];
+      bit [31:0] markers[NODELETS];
+      int        setter_ids[NODELETS];
+      phase = $sformatf("illegal register %08h", illegal_access(form));
+
+      // pollers in all enabled slots but one
+      for (int n = 0; n < NODELETS; n++) begin
+        flag[n] = new_block(local_home(n));
+        preload_word(n, {8'd0, flag[n]}, 32'd0);
+        model.mark_volatile(flag[n]);
+        launch_role(n, POLL_PC, flag[n], ILLEGAL_ENABLED - 1);
+      end
+      wait_stream_sent(2000);
+      wait_cycles(300);
+
+      // the illegal access takes the last slot, and the flag setter right behind it needs that slot back
+      for (int n = 0; n < NODELETS; n++) begin
+        bit [31:0] registers[16];
+        bit [5:0]  home;
+        int        id;
+        home = illegal_home(n, (n + form) % 3);
+        random_registers(registers);
+        registers[RA[3:0]] = new_block(home);
+        registers[GP[3:0]] = registers[RA[3:0]];
+        if (home[5:2] == TILE_ID)
+          fill_block(home[1:0], registers[RA[3:0]]);
+        id = new_thread_id();
+        registers[A5[3:0]] = id;
+        $display("%s: thread %0d at nodelet %0d, address %08h homed at nodelet %0d", phase, id, n,
+                 registers[RA[3:0]], home);
+
+        // nodelet 3 gets the instruction in the context, the others fetch it
+        launch(id, n, program_pc[form], registers, n != 3);
+        launch_role(n, SETTER_PC, flag[n], 1);
+        markers[n] = role_markers[0];
+        setter_ids[n] = role_ids[0];
+        watch(n, markers[n]);
+      end
+      run_model(100000);
+      wait_until_done(phase, 20000);
+      for (int n = 0; n < NODELETS; n++)
+        check_slot_reused(phase, n, markers[n], setter_ids[n]);
+      compare_memory(phase);
+    end
+  endtask
+
   // regfile: back-to-back writes while contexts arrive and leave, then the packer's reads against busy ports
   localparam bit [31:0] HAMMER_PC = 32'h0000_0f00;
   localparam int        DEEP_HAMMERS = 12;
@@ -2444,6 +2554,142 @@ module tile_tb;
     compare_memory("workload");
   endtask
 
+  // latency: every thread circles the four nodelets, and each visit is one local load followed by the load that
+  // moves the thread on. The memory takes every request at once and answers every read exactly L edges after
+  // taking it (+latency=L), and each nodelet starts with 16 threads (+threads=N). The figure comes from the data
+  // loads taken on each channel, from 500 cycles after the last launch flit to the first exit of a measured thread.
+  localparam bit [31:0] LATENCY_PC = 32'h0000_0100;
+  localparam int        LATENCY_ROUNDS = 32;
+
+  task automatic test_latency();
+    program_builder code;
+    bit [4:0]       pointer[4];
+    bit             data_block[bit [39:0]];
+    int             request_cycle[NODELETS][bit [7:0]];
+    int             loads[NODELETS];
+    int             first_load[NODELETS];
+    int             last_load[NODELETS];
+    real            interval[NODELETS];
+    real            figure;
+    int             latency;
+    int             threads;
+    int             lines;
+    int             warm_exits;
+    int             window_start;
+    int             fastest;
+    int             slowest;
+
+    if (!$value$plusargs("latency=%d", latency) || latency < 1) begin
+      fail("latency: +latency=L must give a read latency of at least 1 edge");
+      return;
+    end
+    if (!$value$plusargs("threads=%d", threads))
+      threads = SLOTS;
+    if (threads < 1) begin
+      fail("latency: +threads=N must give at least one thread a nodelet");
+      return;
+    end
+
+    configure(TILE_ID, 0, 1'b1, 4'd3, SPILL_BASE);
+    configure(TILE_ID, 0, 1'b1, 4'd4, 32'(spill_need(NODELETS * threads, SLOTS)));
+    wait_stream_sent(1000);
+    wait_cycles(40);
+
+    // visit program
+    pointer = '{S0, S1, GP, SP};
+    code = new(LATENCY_PC);
+    for (int visit = 0; visit < 4 * LATENCY_ROUNDS; visit++)
+      code.put(asm_lw(T0, pointer[visit % 4], 0));
+    code.put(asm_lw(T0, T2, 0));
+    install_everywhere(code);
+    lines = (4 * code.words.size() + 31) / 32;
+
+    // A read falls due L - 1 edges after it is taken, its response is driven on that edge and taken on the next,
+    // so the model is set one edge short of L.
+    set_memory(100, latency - 1, latency - 1);
+
+    // one fetch context for each line and nodelet, leaving at once on an access homed in another tile, so that
+    // no measured visit waits for a line fill
+    for (int line = 0; line < lines; line++)
+      for (int n = 0; n < NODELETS; n++) begin
+        bit [31:0] registers[16];
+        random_registers(registers);
+        foreach (pointer[visit])
+          registers[pointer[visit][3:0]] = new_block(far_home());
+        registers[T2[3:0]] = new_block(far_home());
+        launch(new_thread_id(), n, LATENCY_PC + 32'(32 * line), registers, 1'b1);
+      end
+    run_model(100000);
+    wait_until_done("latency warm-up", 20000);
+    warm_exits = exits_received;
+
+    // measured threads
+    for (int k = 0; k < NODELETS * threads; k++) begin
+      bit [31:0] registers[16];
+      random_registers(registers);
+      for (int visit = 0; visit < 4; visit++) begin
+        registers[pointer[visit][3:0]] = new_block(local_home((k + visit) % NODELETS));
+        data_block[{8'd0, registers[pointer[visit][3:0]]}] = 1;
+      end
+      registers[T2[3:0]] = new_block(far_home());
+      launch(new_thread_id(), k % NODELETS, LATENCY_PC, registers, 1'b0);
+    end
+    run_model(400000);
+    wait_stream_sent(5000);
+    wait_cycles(500);
+
+    // ports are sampled at the falling edge, where they hold what the next rising edge takes
+    window_start = cycle;
+    fastest = 0;
+    slowest = 0;
+    while (exits_received == warm_exits && cycle - window_start < 100000) begin
+      @(negedge clk);
+      for (int n = 0; n < NODELETS; n++) begin
+        if (mem_req_valid[n] && mem_req_ready[n] && !mem_req_write[n] && data_block.exists(mem_req_addr[n])) begin
+          request_cycle[n][mem_req_tag[n]] = cycle;
+          if (loads[n] == 0)
+            first_load[n] = cycle;
+          last_load[n] = cycle;
+          loads[n]++;
+        end
+        if (mem_rsp_valid[n] && mem_rsp_ready[n] && request_cycle[n].exists(mem_rsp_tag[n])) begin
+          int edges;
+          edges = cycle - request_cycle[n][mem_rsp_tag[n]];
+          request_cycle[n].delete(mem_rsp_tag[n]);
+          if (fastest == 0 || edges < fastest)
+            fastest = edges;
+          if (edges > slowest)
+            slowest = edges;
+        end
+      end
+    end
+
+    // cycles per context
+    figure = 0.0;
+    for (int n = 0; n < NODELETS; n++) begin
+      if (loads[n] < 2) begin
+        fail($sformatf("latency: mem%0d saw %0d loads in the window", n, loads[n]));
+        interval[n] = 0.0;
+      end else begin
+        interval[n] = real'(last_load[n] - first_load[n]) / real'(loads[n] - 1);
+      end
+      if (interval[n] > figure)
+        figure = interval[n];
+    end
+    if (fastest != latency)
+      fail($sformatf("latency: the fastest read took %0d edges, not %0d", fastest, latency));
+    $display("latency: L = %0d edges, %0d threads a nodelet, reads answered in %0d to %0d edges", latency, threads,
+             fastest, slowest);
+    $display("latency: window %0d to %0d cycles", window_start, cycle);
+    for (int n = 0; n < NODELETS; n++)
+      $display("latency: nodelet %0d accepted %0d contexts, one every %.3f cycles; sent one every %.3f",
+               n, loads[n], interval[n], interval[(n + 1) % NODELETS]);
+    $display("FIGURE cycles_per_context %.3f", figure);
+
+    wait_until_done("latency", 100000);
+    compare_memory("latency");
+  endtask
+
   // random: generated programs on random hash settings and random port timing
   task automatic random_program(program_builder code, bit [31:0] blocks[4], int items);
     bit [4:0] values[13];
@@ -2742,7 +2988,9 @@ module tile_tb;
       "regfile": test_regfile();
       "reset": test_reset();
       "workload": test_workload();
+      "latency": test_latency();
       "random": test_random();
+      "illegal_register": test_illegal_register();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
