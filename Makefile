@@ -28,6 +28,11 @@ model:
 hop:
 	bash tests/hop/run.sh
 
+# cycles per context against a fixed memory read latency, run by hand and kept out of CI
+.PHONY: latency
+latency:
+	sh tests/latency/run.sh
+
 # four-state reset simulation of the RTL; xreset-fails shows the check failing without a reset
 xreset:
 	sh tests/xreset/run.sh
