@@ -1,5 +1,5 @@
 #!/bin/sh
-# figure.
+# usage: tests/latency/run.sh [L ...]
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${LATENCY_BUILD_DIR:-$root/build/latency}
