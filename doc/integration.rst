@@ -290,9 +290,10 @@ project's chain check.
 Reset
 -----
 
-``rst_n`` may be asserted and released at any time. It passes a two-flop synchronizer in the top and a reset
-pipeline that releases the top and all four nodelets on one edge. It takes effect within 4 cycles of its assertion
-and ends within 4 cycles of its release. The shift clocks have no reset, and
+``rst_n`` may be asserted and released at any time and must stay low for at least two ``clk`` cycles. It passes a
+two-flop synchronizer in the top and a reset pipeline that releases the top and all four nodelets on one edge. The
+reset takes effect on the fifth rising edge of ``clk`` after ``rst_n`` falls and ends on the fifth after it rises,
+or on the fourth or the fifth after an edge at which ``rst_n`` changes. The shift clocks have no reset, and
 there is one functional clock domain. A reset of the tile alone is allowed while the network and the memories run.
 Threads inside the tile at a reset are lost.
 
@@ -306,7 +307,8 @@ Threads inside the tile at a reset are lost.
    * - ``rst_n`` (the tile)
      - No port accepts a transfer. ``net_in_credit``, ``net_out_valid``, ``memN_req_valid`` and ``memN_rsp_ready``
        are 0, and ``net_in_rx_init`` and ``net_out_init`` are 1.
-     - ``net_in_rx_init`` and ``net_out_init`` stay 1 for 4 more cycles, and no credit or flit moves on the network
+     - ``net_in_rx_init`` and ``net_out_init`` stay 1 for 3 more cycles (they fall on the eighth rising edge
+       of ``clk`` after ``rst_n`` rises), and no credit or flit moves on the network
        port. ``memN_rsp_ready`` is 1 and every response is taken and dropped, and no request is sent, until
        ``memN_idle`` has been seen high.
    * - ``net_in_init`` (the network sender)

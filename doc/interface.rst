@@ -235,10 +235,13 @@ Inside the tile every credit counter is loaded at reset with its receiver's dept
 The nodelet derives its egress depth from ``nodelet_id``: 8 when its local number is 0 or 3, else 6.
 
 The external links (``net_in_`` and ``net_out_``) have an init wire in each direction. A side holds its own init high
-while it is in reset and for the first 4 cycles after reset ends. While either init of a link is high, its sender
-counts no credit and sends nothing, and its receiver drops every flit and returns no credit; a partly sent or
-partly received packet is discarded on both sides. When both inits of a link are low, the receiver returns one
-credit for each free place, at most one a cycle. The tile's network input buffer holds 13 flits, so a network
+while it is in reset and for a few cycles after. The tile's inits fall on the eighth rising edge of ``clk`` after
+``rst_n`` rises, three cycles after its reset ends. While either init of a link is high, its sender
+counts no credit and sends nothing, and its receiver drops every flit and returns no credit. Only in the cycle in
+which the other side's init rises can one flit or credit still leave the tile, because ``net_out_valid`` and
+``net_in_credit`` are registers loaded on the edge before, and the other side drops it by the same rule. A partly
+sent or partly received packet is discarded on both sides. When both inits of a link are low, the receiver returns
+one credit for each free place, at most one a cycle. The tile's network input buffer holds 13 flits, so a network
 sender starts with no credit and receives 13, less the flits of a context that was already leaving the buffer when
 ``net_in_init`` rose; the first ``net_in_credit`` comes one cycle after the tile's init falls
 or two cycles after ``net_in_init`` falls, whichever is later. The tile counts at most 63 credits toward the network
@@ -370,8 +373,9 @@ memory holds ``mem_rsp_valid``, ``mem_rsp_data`` and ``mem_rsp_tag`` unchanged u
      - as the spill write
      - 11111111
 
-A load of 2 or 4 bytes ignores the low address bits below its size (no misalignment trap). The tag's encoding is
-internal; the memory returns it unchanged. While ``rst_n`` is low, ``mem_req_valid`` and ``mem_rsp_ready`` are 0.
+A load or store of 2 or 4 bytes ignores the low address bits below its size (no misalignment trap). The tag's
+encoding is internal; the memory returns it unchanged. While the tile is in reset, ``mem_req_valid`` and
+``mem_rsp_ready`` are 0.
 After reset the nodelet sends no request until it has seen ``mem_idle`` high, and until then it takes every response
 and drops it, so a response to a request from before the reset is never taken for a new one.
 
@@ -416,13 +420,15 @@ not listed is ignored.
      - number of 128-byte context places in the spill area; 0 disables the spill
    * - 5
      - ``THREAD_ENABLE``
-     - [15:0]
+     - [THREADS-1:0]
      - all ones
      - bit s lets an arriving context take slot s
 
 The home nodelet of a data address A (32 bits) is computed as follows, with G = ``HASH_SHIFT`` and K = ``HASH_KEY``:
 X = A >> G, and home = X[5:0] ^ X[11:6] ^ X[17:12] ^ X[23:18] ^ X[29:24] ^ {0000, X[31:30]} ^ K. An access is local
-when home equals ``nodelet_id``. Every nodelet of the chip must hold the same key and shift.
+when home equals ``nodelet_id``. ``HASH_SHIFT`` values below 2 are not allowed, because a halfword or word access
+is performed at the home of its first byte, and with a smaller granule its other bytes can belong to other homes.
+Every nodelet of the chip must hold the same key and shift.
 
 A write of ``CODE_BASE`` marks every resident thread's prefetched instruction stale and clears every valid bit of the
 instruction cache, and a line fill in flight when it is written sets no valid bit. A thread whose instruction is stale
@@ -433,7 +439,9 @@ Writing ``SPILL_BASE`` or ``SPILL_PLACES`` while any spill place is in use gives
 Threads
 -------
 
-Each nodelet has 16 thread slots, numbered 0 to 15. A thread is created by a context that arrives from the network. It runs RV32E (RV32I with registers x0 to x15)
+Each nodelet has THREADS thread slots, numbered 0 to THREADS - 1. THREADS is an RTL parameter of 16 to 32, and it
+is 16 as delivered. A thread is created by a context that arrives from the network.
+It runs RV32E (RV32I with registers x0 to x15)
 without CSR instructions. FENCE executes as a no-op. ECALL, EBREAK and every illegal instruction, a register number
 above 15, CSR instructions and FENCE.I among them, end the thread and free its slot; nothing is sent. A load or store whose home is another nodelet
 sends the thread's context there, with the PC of that instruction, and the instruction is executed there.
@@ -471,9 +479,12 @@ count is odd.
 Reset
 -----
 
-``rst_n`` is synchronised in the top and reaches the top's registers and all four nodelets on the same edge. It
-takes effect within 4 cycles of its assertion and ends within 4 cycles of its release; ``clk`` must run while it is
-low. A reset clears every thread, queue, buffer, credit counter and configuration register to the reset values above.
+``rst_n`` is synchronised in the top and reaches the top's registers and all four nodelets on the same edge. The
+reset takes effect on the fifth rising edge of ``clk`` after ``rst_n`` falls and ends on the fifth rising edge after
+``rst_n`` rises. A change of ``rst_n`` at a rising edge may be sampled on that edge or on the next, so the reset then
+takes effect or ends on the fourth or the fifth edge after that one. ``rst_n`` must stay low for at least two
+``clk`` cycles, and ``clk`` must run while it is low. A reset clears every thread, queue, buffer, credit counter and
+configuration register to the reset values above.
 While the tile is in reset no port accepts a transfer: ``net_in_credit`` is 0, ``mem*_rsp_ready`` is 0 and no request
 or flit is sent. The shift clocks have no reset.
 

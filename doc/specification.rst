@@ -515,8 +515,9 @@ unpacker's write stage by its word number: word 0 to the row's PC and instructio
 flag, and words 2 to 9 to the register words, with x0 written as zero. These writes have the unpacker's priority on
 the write ports and never enter the pending-write buffer. The slot goes to ready when the tenth response has been
 written. The place is released when its tenth read reaches the output stage, since the channel performs any later
-write to that place after those reads. One read-back is in flight at a time. With ``SPILL_PLACES`` = 0 the spill is
-off. A write of ``SPILL_BASE`` or ``SPILL_PLACES`` while any place is in use gives undefined results.
+write to that place after those reads. The next read-back starts only after the tenth response of the previous
+one has been written. With ``SPILL_PLACES`` = 0 the spill is off. A write of ``SPILL_BASE`` or ``SPILL_PLACES``
+while any place is in use gives undefined results.
 
 **Eviction.** Threads that keep all slots busy can hold out an arrival for ever. For example, 16 threads polling a
 flag homed at one nodelet occupy every slot there, while the thread that would store the flag waits in the ingress
