@@ -196,9 +196,9 @@ code, in the pending-write hold rule, or in the demand on the cache ports. Its f
        cycles (61 ns), about 37 with three ALU instructions a visit, where 32 threads would cover about 135.
      - medium
      - Stated as a condition in the specification (Memory latency and the context rate) and in the integration
-       notes. The cycle count of the RTL there gives about 50, 32 and 130 cycles.
-     - estimate from a cycle count. The workload keeps every slot ready and does not show the bound, and a
-       workload variant with load-driven migration at a stated latency is not yet in the testbench.
+       notes. The measured slot time is about 38.5 + L, so the bound is about 41 cycles with 16 threads (missed
+       against the plan's 50); about 23 with three ALU instructions and 120 with 32 threads are estimates.
+     - ``make latency``: 5.000 cycles a context up to L = 42, 5.197 at 45, 5.54 at 50
 
 
 Findings of implementation closure

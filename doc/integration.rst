@@ -416,18 +416,24 @@ These figures rest on an abstract or on a typical-only SRAM model and are estima
 - The tile's timing and IR drop, which take each nodelet from its Liberty view and its abstract, with the 106 mW of
   the nodelet's own run.
 - DRC and LVS of the macros, which the kit gives no layout and which are checked as their LEF pins.
-- The memory-latency bounds below, from a cycle count of the pipeline.
+- The memory-latency bounds below with ALU instructions in a visit or with 32 threads, from a cycle count of the
+  pipeline. The bound of a load-driven visit is measured by ``make latency``.
 - The tile's own Liberty views, which are models of the layout and differ from it as Delivered views shows.
 
 Known limits
 ------------
 
 Each nodelet holds 16 threads (THREADS is 16). It sends and accepts one context every five cycles while enough of
-its threads are ready. A thread that migrates because of a load spends about 30 cycles plus the memory latency in
-the nodelet, so the five-cycle rate holds for load-driven migration only while the read latency stays below about
-50 cycles (56 ns). With three ALU instructions per visit the bound is about 32 cycles, and longer latencies lower the
-rate in proportion. Once two nodelets overflow, they share the overflow queue's one context every five cycles, and a
-bench run measured 9.82 cycles a context in that state (Specification, Overflow queue).
+its threads are ready. A thread that migrates because of a load holds its slot for about 38.5 cycles plus the memory
+latency, so the five-cycle rate holds for load-driven migration only while the read latency stays at or below about
+41 cycles (46 ns). ``make latency`` measured 5.000 cycles a context up to a latency of 42 cycles, 5.197 at 45 and
+5.54 at 50. This misses the bound of about 50 cycles that the plan derived from a shorter cycle count
+(Specification, Memory latency and the context rate). With three ALU instructions per visit the bound is about 23
+cycles (an estimate), and longer latencies lower the rate in proportion. Once two nodelets overflow, they share the
+overflow queue's one context every five cycles, and a bench run measured 9.82 cycles a context in that state
+(Specification, Overflow queue). The latency bench with 24 threads a nodelet, more than its slots, at a latency of 55 cycles
+(``tile_tb +test=latency +latency=55 +threads=24``) gave 9.03 cycles a context, near that overflow figure. That
+case was not looked into further.
 
 The tile is not signed off in full. Both sign-off runs of r18 pass, and one project measurement still misses:
 

@@ -1294,11 +1294,11 @@ Memory latency and the context rate
 
 A nodelet accepts one context every five cycles only while its slots turn over at that rate. With 16 slots a visit
 may hold its slot for 16 x 5 = 80 cycles on average. The table counts a visit that runs one local load and then
-migrates on its next access, in edges, with no wait for the picker, the packer or the channel. L is the read
-latency, counted from the edge on which the memory takes the request to the edge on which the nodelet takes the
-response.
+migrates on its next access, in edges. L is the read latency, counted from the edge on which the memory takes the
+request to the edge on which the nodelet takes the response. The figures are those of ``make latency``, with 16
+threads a nodelet, warm instruction caches and a memory that is always ready.
 
-.. list-table:: Slot time of a load-driven visit (estimate from a cycle count)
+.. list-table:: Slot time of a load-driven visit
    :header-rows: 1
 
    * - Step
@@ -1314,19 +1314,26 @@ response.
    * - response registered, formatted and written, thread ready
      - 2
    * - next access picked and passed from P to F, thread in move
-     - 6
+     - 6 to 9, mean 7.0 to 7.7
    * - packer selects, stages and writes five flits, slot free
-     - 7
-   * - slot free until it can be taken again
-     - 1
+     - 7 to 13, mean 7.5 to 8.4
+   * - slot free until it is taken again
+     - 6 to 8, mean 7.0 to 7.2
    * - total
-     - 30 + L
+     - about 38.5 + L
 
-From 30 + L <= 80 the rate holds up to a read latency of about 50 cycles (56 ns). Every ALU instruction in a visit
-adds 6 edges, so with three of them the bound is about 32 cycles (36 ns). With THREADS = 32 the same count would
-allow about 130 cycles. Beyond the bound a nodelet accepts about one context every (30 + L) / 16 cycles. Waits for
-the picker, the packer or the channel only lower these bounds. The workload run keeps every slot ready, so it does
-not exercise this bound.
+Three steps take longer than their bare pipeline depth. The load's register write loses its macro port to the
+unpacker, which writes each macro in two of every five cycles at full rate, so it waits in the pending-write buffer,
+and the pending flag holds the next pick for 2 to 3 edges. The packer takes one context at a time, so a move can
+wait behind the one being written. With 16 threads a nodelet every thread is in a slot or on its way, so a freed slot
+waits for the next context's last flit to cross the switch (5 to 7 edges, Hop path) and one edge for the unpacker's
+claim.
+
+From 38.5 + L <= 80 the rate holds up to a read latency of about 41 cycles (46 ns). ``make latency`` measured 5.000
+cycles a context at every nodelet up to L = 42, 5.128 at 43, 5.197 at 45 and 5.54 at 50. Beyond the bound a nodelet
+accepts about one context every (38.5 + L) / 16 cycles. Every ALU instruction in a visit adds about 6 edges, so
+with three of them the bound is about 23 cycles (an estimate, not measured). With THREADS = 32 the same count would
+allow about 120 cycles (an estimate). Line fills, and waits for the picker or the channel, only lower these bounds.
 
 Cache ports
 ~~~~~~~~~~~
@@ -1434,6 +1441,15 @@ in random order after a random latency. Each run prints ``BENCH PASS`` or ``BENC
    * - ``+test=random`` with ``+seed=1``, ``2`` and ``3``
      - generated programs under random hash settings, code bases, thread enables and spill areas, with the memory
        taking a request in 40% to 100% of cycles, read latencies of 1 to 54 cycles, and random network timing
+   * - ``+test=illegal_register``
+     - a load or store that names a register above 15 (``LW x16``, ``LW`` based on x17, ``SW x16``), its address
+       at the thread's own nodelet, at another nodelet of the tile and at another tile; nothing may be sent or
+       stored, and a flag setter sent behind it must take the freed slot within 1023 cycles, before any eviction
+
+``make latency`` runs ``+test=latency`` by hand, outside sign-off: 16 threads a nodelet, each visit one local load and
+a move on the next access, warm instruction caches, and a memory that is always ready and answers every read exactly
+``+latency=L`` edges after it takes it. It prints each nodelet's cycles per context for each latency, and fails when
+a run does not pass or prints no figure.
 
 The workload run measures 5.00 cycles a context. The testbench has been seen to fail on each of four faults planted
 in the RTL.
