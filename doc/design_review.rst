@@ -381,3 +381,13 @@ of runs, and r15 is the closing ``make signoff`` from an empty build folder.
      - medium
      - ``tee`` gets the command as a list; the leftover endpoints are read by name before any insertion.
      - r17's change order
+   * - 22
+     - A load or store that names a register above 15 was performed. A thread at ``CODE_BASE`` + P runs
+       ``LW x16, 0(x3)`` (0x0001a803) with x3 homed at its own nodelet: the decoder raised ``load`` (or
+       ``store``) beside ``finish``, so the nodelet sent a store of zero to x3's address and freed the slot. The
+       same held for ``LW x5, 0(x17)`` and ``SW x16, 0(x1)``, while every other illegal encoding sent nothing.
+     - high
+     - The decoder gates every class that acts (``load``, ``store``, ``branch``, ``jump``, ``jump_register``)
+       with ``legal``, so an instruction that ends the thread does nothing else. The RTL of commit d8a371a,
+       laid out again in r19.
+     - ``+test=illegal_register`` (fails on the decoder before d8a371a with stores of zero at the local home)
