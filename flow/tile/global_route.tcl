@@ -16,10 +16,17 @@ set_global_routing_layer_adjustment M2 0.35
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion.rpt -verbose
 
+# Long top nets cross the nodelets, and repair_design puts their wire buffers on the route, over a nodelet,
+# where no row lies within the legaliser's default reach. With the global route as the parasitics' source,
+# repair_design legalises each buffer at once and stopped there (DPL-0036 on four BUFx16f above nodelets 1
+# and 2 in r19). So the new nets are estimated from placement, as in the timing repair below, and the
+# buffers are legalised afterwards with a reach of 2,000 sites and 400 rows, which takes them to the channels
+# above, below and between the nodelets.
 estimate_parasitics -global_routing
-repair_design -slew_margin 40
+est::set_parasitics_src placement
 global_route -start_incremental
-detailed_placement
+repair_design -slew_margin 40
+detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_design.rpt
 
 # Timing repair reads every existing net on its global route. With the global route as the parasitics'
@@ -35,7 +42,7 @@ repair_timing -setup -repair_tns 100
 repair_hold
 # Timing repair takes buffers out and sizes cells down without regard to slew, so slews are repaired again.
 repair_design -slew_margin 40
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_timing.rpt
 
 check_placement -verbose
