@@ -14,7 +14,15 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.15
 set_global_routing_layer_adjustment M2 0.35
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion.rpt -verbose
+
+# The south band's ends under the inner nodelets are the only ways from the band into the center. Routed
+# for congestion alone, the nodelet buffers' nets from the band were taken round the inner nodelets through
+# the channel beside them and the strip above them: in r19 a 90 um net from u_nodelet2's relay logic had
+# guides from x = 415 to 564 um and back, 81 fF and 940 ps, and setup read -722 ps before any repair. The
+# worst tenth of the nets by slack on the placement's estimate get preference in the congestion rounds.
+estimate_parasitics -placement
+global_route -congestion_iterations 50 -critical_nets_percentage 10 \
+  -congestion_report_file $out/reports/congestion.rpt -verbose
 
 # Long top nets cross the nodelets, and repair_design puts their wire buffers on the route, over a nodelet,
 # where no row lies within the legaliser's default reach. With the global route as the parasitics' source,
