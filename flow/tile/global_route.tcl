@@ -15,26 +15,21 @@ set_global_routing_layer_adjustment $min_layer-$max_layer 0.15
 set_global_routing_layer_adjustment M2 0.35
 pin_access
 
-# The south band's ends under the inner nodelets are the only ways from the band into the center. Routed
-# for congestion alone, the nodelet buffers' nets from the band were taken round the inner nodelets through
-# the channel beside them and the strip above them: in r19 a 90 um net from u_nodelet2's relay logic had
-# guides from x = 415 to 564 um and back, 81 fF and 940 ps, and setup read -722 ps before any repair. The
-# worst tenth of the nets by slack on the placement's estimate get preference in the congestion rounds.
-estimate_parasitics -placement
-global_route -congestion_iterations 50 -critical_nets_percentage 10 \
-  -congestion_report_file $out/reports/congestion.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion.rpt -verbose
 
-# Long top nets cross the nodelets, and repair_design puts their wire buffers on the route, over a nodelet,
-# where no row lies within the legaliser's default reach. With the global route as the parasitics' source,
-# repair_design legalises each buffer at once and stopped there (DPL-0036 on four BUFx16f above nodelets 1
-# and 2 in r19). So the new nets are estimated from placement, as in the timing repair below, and the
-# buffers are legalised afterwards with a reach of 2,000 sites and 400 rows, which takes them to the channels
-# above, below and between the nodelets.
+# Long top nets cross the nodelets, and repair_design puts their wire buffers on the route, in the strip
+# above a nodelet, where no free site lies within the legaliser's default reach (DPL-0036 on four BUFx16f
+# above nodelets 1 and 2 in r19). repair_design legalises its buffers itself and stops there, so on that
+# error the buffers are legalised with a reach of 150 by 110 um, which takes them to the center or the band
+# under the nodelets, and the repair is run again on the routes of the buffered nets.
 estimate_parasitics -global_routing
-est::set_parasitics_src placement
+if {[catch {repair_design -slew_margin 40} message]} {
+  puts "repair_design stopped: $message"
+  detailed_placement -max_displacement {150 110}
+  repair_design -slew_margin 40
+}
 global_route -start_incremental
-repair_design -slew_margin 40
-detailed_placement -max_displacement {2000 400}
+detailed_placement -max_displacement {150 110}
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_design.rpt
 
 # Timing repair reads every existing net on its global route. With the global route as the parasitics'
@@ -50,8 +45,22 @@ repair_timing -setup -repair_tns 100
 repair_hold
 # Timing repair takes buffers out and sizes cells down without regard to slew, so slews are repaired again.
 repair_design -slew_margin 40
-detailed_placement -max_displacement {2000 400}
+detailed_placement -max_displacement {150 110}
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_timing.rpt
+
+# Nets from the south band under the inner nodelets into the center can only leave the band at its ends, and
+# the global router takes some of them round the nodelet, through the channel beside it and the strip above
+# it. Repair on placement estimates does not see that: in r19 a 90 um net from u_nodelet2's relay logic had
+# guides from x = 415 to 564 um and back, 81 fF and 940 ps, and setup read -921 ps here. So one more setup
+# repair reads the global route itself, which the resizer routes again after each change, at the few
+# endpoints left.
+estimate_parasitics -global_routing
+if {[catch {repair_timing -setup -repair_tns 100} message]} {
+  puts "repair on the global route stopped: $message"
+}
+global_route -start_incremental
+detailed_placement -max_displacement {150 110}
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_route.rpt
 
 check_placement -verbose
 global_connect
