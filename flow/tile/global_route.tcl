@@ -21,12 +21,14 @@ global_route -congestion_iterations 50 -congestion_report_file $out/reports/cong
 # above a nodelet, where no free site lies within the legaliser's default reach (DPL-0036 on four BUFx16f
 # above nodelets 1 and 2 in r19). repair_design legalises its buffers itself and stops there, so on that
 # error the buffers are legalised with a reach of 150 by 110 um, which takes them to the center or the band
-# under the nodelets, and the repair is run again on the routes of the buffered nets.
+# under the nodelets, and the repair goes on from there (in r19 a second round stopped on two more buffers).
 estimate_parasitics -global_routing
-if {[catch {repair_design -slew_margin 40} message]} {
-  puts "repair_design stopped: $message"
+for {set round 1} {$round <= 5} {incr round} {
+  if {![catch {repair_design -slew_margin 40} message]} {
+    break
+  }
+  puts "repair_design round $round stopped: $message"
   detailed_placement -max_displacement {150 110}
-  repair_design -slew_margin 40
 }
 global_route -start_incremental
 detailed_placement -max_displacement {150 110}
@@ -55,8 +57,12 @@ global_route -end_incremental -congestion_report_file $out/reports/congestion_re
 # repair reads the global route itself, which the resizer routes again after each change, at the few
 # endpoints left.
 estimate_parasitics -global_routing
-if {[catch {repair_timing -setup -repair_tns 100} message]} {
-  puts "repair on the global route stopped: $message"
+for {set round 1} {$round <= 3} {incr round} {
+  if {![catch {repair_timing -setup -repair_tns 100} message]} {
+    break
+  }
+  puts "repair on the global route, round $round, stopped: $message"
+  detailed_placement -max_displacement {150 110}
 }
 global_route -start_incremental
 detailed_placement -max_displacement {150 110}
