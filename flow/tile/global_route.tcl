@@ -18,19 +18,15 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion.rpt -verbose
 
 # Long top nets cross the nodelets, and repair_design puts their wire buffers on the route, in the strip
-# above a nodelet, where no free site lies within the legaliser's default reach (DPL-0036 on four BUFx16f
-# above nodelets 1 and 2 in r19). repair_design legalises its buffers itself and stops there, so on that
-# error the buffers are legalised with a reach of 150 by 110 um, which takes them to the center or the band
-# under the nodelets, and the repair goes on from there (in r19 a second round stopped on two more buffers).
+# above a nodelet, where no free site lies within the legaliser's default reach. With the global route as
+# the parasitics' source, repair_design legalises each buffer at once and stops there (DPL-0036 on four
+# BUFx16f above nodelets 1 and 2 in r19, and again on two more in each of five further rounds). So the new
+# nets are estimated from placement, as in the timing repair below, and the buffers are legalised
+# afterwards with a reach of 150 by 110 um, which takes them to the center or the band under the nodelets.
 estimate_parasitics -global_routing
-for {set round 1} {$round <= 5} {incr round} {
-  if {![catch {repair_design -slew_margin 40} message]} {
-    break
-  }
-  puts "repair_design round $round stopped: $message"
-  detailed_placement -max_displacement {150 110}
-}
+est::set_parasitics_src placement
 global_route -start_incremental
+repair_design -slew_margin 40
 detailed_placement -max_displacement {150 110}
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_design.rpt
 
@@ -57,8 +53,9 @@ global_route -end_incremental -congestion_report_file $out/reports/congestion_re
 # repair reads the global route itself, which the resizer routes again after each change, at the few
 # endpoints left.
 estimate_parasitics -global_routing
+report_worst_slack -max
 for {set round 1} {$round <= 3} {incr round} {
-  if {![catch {repair_timing -setup -repair_tns 100} message]} {
+  if {![catch {repair_timing -setup -repair_tns 100 -skip_buffer_removal -max_iterations 400} message]} {
     break
   }
   puts "repair on the global route, round $round, stopped: $message"
