@@ -9,6 +9,11 @@ registers are in the Interface chapter. Release 1.0 comes from run r18. Figures 
 Figures marked r14 come from the run whose delivered views were read under Delivered views. Both runs' sign-off
 gives the same die, 78,709 um2.
 
+The figures of r14 and r18 belong to the RTL before commit d8a371a, whose decoder performed a load or store that
+names a register above 15. The current RTL has been laid out again only at the nodelet level (r19, signed off);
+the tile of the current RTL has no routed database yet, so the tile's views and figures here are those of the
+earlier RTL. In r19 the nodelet's die grew to 14,889 um2 and the tile's floorplan to 78,898 um2.
+
 Placement in the strip
 ----------------------
 

@@ -13,7 +13,8 @@ build folder), r15a from commit df980c0 (``make -j3 signoff`` from an empty buil
 (the tile from its clock stage on r14's nodelet and placement), r16 from commit 113fc4a (``make -j3 signoff``
 from an empty build folder) with the tile's change order again from commit 258b8ba, r17 from commit 42d0947 and
 r18 from commit 9682ce1 (each ``make -j3 signoff`` in a copy of the previous run's folder, which redid the tile's
-change order and what follows it).
+change order and what follows it), and r19 from commits d8a371a to 2c41fc9 (``make -j3 signoff`` from an empty
+build folder, restarted in it after each stop; its record names the commit of each row).
 
 .. list-table::
    :header-rows: 1
@@ -432,3 +433,39 @@ change order and what follows it).
      - 0
      - 0 router markers
      - 4,515
+   * - r19, decoder fix (commits d8a371a to 50676b0), 14 threads
+     - nodelet
+     - sign-off (SIGNOFF PASS)
+     - +9.97
+     - 0
+     - +6.95
+     - 0
+     - 0 router markers
+     - 5,157
+   * - r19, tile global route of the flow of r18
+     - tile
+     - global route (stopped, DPL-0036)
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - r19, tile global route, commit 87cef09
+     - tile
+     - global route
+     - -920.8 (estimate)
+     - -37,057
+     - +2.6
+     - 0
+     -
+     -
+   * - r19, tile global route, commit 2c41fc9
+     - tile
+     - global route (repair on the route not finished at the record)
+     - -920.8 before that repair
+     -
+     -
+     - 0
+     -
+     -

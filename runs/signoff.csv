@@ -2,18 +2,18 @@ name,figure,value
 nodelet,bench_cycles_per_context,5
 nodelet,bench_workload_end_ns,7676.7
 nodelet,bench_workload_start_ns,989.1
-nodelet,cell_area_um2,5147.66
-nodelet,core_area_um2,14313.8
-nodelet,die_area_um2,14845.9
+nodelet,cell_area_um2,5156.63
+nodelet,core_area_um2,14356.1
+nodelet,die_area_um2,14889.1
 nodelet,excepted_endpoints,0
 nodelet,exceptions,6
-nodelet,hold_slack_ns,0.004717
+nodelet,hold_slack_ns,0.006949
 nodelet,period_ns,1.111
-nodelet,power_mw,105.99
-nodelet,setup_slack_ns,0.011436
-nodelet,synth_cells,29896
+nodelet,power_mw,105.983
+nodelet,setup_slack_ns,0.009974
+nodelet,synth_cells,30141
 nodelet,timed_endpoints,40458
-nodelet,wire_length_um,366730
+nodelet,wire_length_um,361730
 tile,bench_cycles_per_context,5
 tile,bench_workload_end_ns,7676.7
 tile,bench_workload_start_ns,989.1
