@@ -69,7 +69,8 @@ folder, restarted in the same folder after each stop that a later commit mended.
   (doc/integration.rst, Delivered views).
 
 ### Open
-Each is a row in `signoff/pending`, except the first, which is sign-off's own verdict.
+Partition skew, the rate against read latency and the run from an empty folder are rows in `signoff/pending`
+(`boundary_skew`, `context_rate_latency`, `closing_run`). The tile's sign-off on the current RTL has not run.
 - The tile of the current RTL is not laid out (r19). Its global route stage reads setup -921 ps, because nets from
   the switch's logic in the south band under the inner nodelets are routed round the nodelets, and the repairs
   tried in r19 (runs/r19) did not mend it. Release 1.0's tile (r18) is of the earlier RTL.
