@@ -107,9 +107,16 @@ nodelet 1, and 395 of that of nodelet 3 in the band under nodelet 2, so the buff
 leave the band at its ends beside the center, 4.6 um high, and the router takes the rest round the nodelets.
 Repairs on placement estimates do not see the detour, and a buffer that they add is routed round again.
 
-The next attempt keeps the outer nodelets' input buffers out of the band under the inner nodelets (a region or
-blockages for the switch there, leaving the memory-port buffers in the band) and is judged at global route. It
-has not been run.
+The detour comes with the clock stage. On the placed tile, with ideal clocks, the global route reads -304.75 ps
+against -304.51 ps on the placement's estimate, so no net is taken round there. The clock stage then adds, in the
+band under each inner nodelet, about 170 clock cells for the buffers' registers and about 116 hold buffers, and
+the first global route after it reads -721.75 ps.
+
+The next attempt keeps the outer nodelets' input buffers out of the band under the inner nodelets, leaving the
+memory-port buffers there, and is judged at global route after the clock stage. One form was tried by hand in a
+copy of the build: an inclusive region over the center for the 2,120 instances whose names lie in
+``u_context_switch.g_nodelet_buffer[0]`` and ``[3]``, written by the floorplan stage. Global placement refused it
+(``GPL-0301 Utilization 181.116 % exceeds 100%``), and it was not looked into further or committed.
 
 What stands
 -----------
