@@ -462,10 +462,10 @@ build folder, restarted in it after each stop; its record names the commit of ea
      -
    * - r19, tile global route, commit 2c41fc9
      - tile
-     - global route (repair on the route not finished at the record)
-     - -920.8 before that repair
-     -
-     -
+     - global route
+     - -397.2 (estimate)
+     - -17,483
+     - +2.6
      - 0
      -
      -

@@ -84,8 +84,9 @@ buffers, setup -0.23 ps and hold +1.40 ps on its estimates). Its global route st
      - the first slew repair on placement estimates as at 87cef09, then, after the timing repair, one more setup
        repair on the global route's own parasitics (at most 400 iterations)
      - the timing repair on placement estimates ended at +0.015 ps with 197 hold buffers; the route after it
-       read -920.75 ps again on 131 endpoints, and the repair on the global route had not finished its first
-       iteration report after ten minutes at this record (see the end)
+       read -920.75 ps again on 131 endpoints. The repair on the global route took it to -343.19 ps (58
+       endpoints; 961 cells resized, 68 buffers) in about 15 minutes, and the stage ended at -397.20 ps, TNS
+       -17,483 ps and hold +2.63 ps (2,223 s). The make was stopped there, before the detailed route
 
 **The cause.** The worst path at the end of 87cef09's stage runs from ``u_nodelet2/relay_inner_egress_data[103]``
 through the switch's input buffer of nodelet 3 to ``switch_ingress_data[487]`` in the center:

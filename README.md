@@ -71,7 +71,7 @@ folder, restarted in the same folder after each stop that a later commit mended.
 ### Open
 Partition skew, the rate against read latency and the run from an empty folder are rows in `signoff/pending`
 (`boundary_skew`, `context_rate_latency`, `closing_run`). The tile's sign-off on the current RTL has not run.
-- The tile of the current RTL is not laid out (r19). Its global route stage reads setup -921 ps, because nets from
+- The tile of the current RTL is not laid out (r19). Its global route stage reads setup -397 ps at best (-921 ps before a repair on the route itself), because nets from
   the switch's logic in the south band under the inner nodelets are routed round the nodelets, and the repairs
   tried in r19 (runs/r19) did not mend it. Release 1.0's tile (r18) is of the earlier RTL.
 - Partition skew, up to 74.9 ps at SS on r18 (84.0 ps on r14). Three forms of balancing have missed it (runs/r10,
