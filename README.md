@@ -26,7 +26,7 @@ folder, restarted in the same folder after each stop that a later commit mended.
   nodelet now keeps the 6 ps above the hold uncertainty that the budget asks.
 - **Tile: not signed off on the current RTL.** r19's tile did not get past its global route stage in this run.
   Nets from the switch's logic in the south band under the inner nodelets are routed round those nodelets, and
-  setup reads -921 ps on the global route (runs/r19). The tile's figures below are those of release 1.0 (r18),
+  setup reads -921 ps on the global route, -397 ps after a repair that reads the route itself (runs/r19). The tile's figures below are those of release 1.0 (r18),
   on the RTL before commit d8a371a, and are marked so.
 - The memory-latency bound of the five-cycle rate is measured now (`make latency`). It holds to a read latency of
   42 cycles with 16 threads, not the 50 that the plan had derived (**missed**).
@@ -71,9 +71,9 @@ folder, restarted in the same folder after each stop that a later commit mended.
 ### Open
 Partition skew, the rate against read latency and the run from an empty folder are rows in `signoff/pending`
 (`boundary_skew`, `context_rate_latency`, `closing_run`). The tile's sign-off on the current RTL has not run.
-- The tile of the current RTL is not laid out (r19). Its global route stage reads setup -397 ps at best (-921 ps before a repair on the route itself), because nets from
-  the switch's logic in the south band under the inner nodelets are routed round the nodelets, and the repairs
-  tried in r19 (runs/r19) did not mend it. Release 1.0's tile (r18) is of the earlier RTL.
+- The tile of the current RTL is not laid out (r19). Its global route stage reads setup -397 ps at best, because
+  nets from the switch's logic in the south band under the inner nodelets are routed round the nodelets, and the
+  repairs tried in r19 (runs/r19) did not mend it. Release 1.0's tile (r18) is of the earlier RTL.
 - Partition skew, up to 74.9 ps at SS on r18 (84.0 ps on r14). Three forms of balancing have missed it (runs/r10,
   r11, r15 and r16).
 - The five-cycle rate against read latency holds to 42 cycles with 16 threads, not to the plan's 50 (`make
