@@ -117,7 +117,12 @@ The next attempt keeps the outer nodelets' input buffers out of the band under t
 memory-port buffers there, and is judged at global route after the clock stage. One form was tried by hand in a
 copy of the build: an inclusive region over the center for the 2,120 instances whose names lie in
 ``u_context_switch.g_nodelet_buffer[0]`` and ``[3]``, written by the floorplan stage. Global placement refused it
-(``GPL-0301 Utilization 181.116 % exceeds 100%``), and it was not looked into further or committed.
+(``GPL-0301 Utilization 181.116 % exceeds 100%``): it gave the center to the region's members alone. A second
+form, also by hand and not committed, put a soft placement blockage over all but the two lowest rows of the band
+under each inner nodelet. Global placement then put the two buffers' registers in the band under the outer
+nodelets (277 and 278 of them), further from the center, and placement ended at -304.24 ps as before. The clock
+stage's setup repair on that placement started at -315.8 ps on 1,034 endpoints and reported no progress in 30
+minutes, so it was stopped, and the form was not judged at global route.
 
 What stands
 -----------
