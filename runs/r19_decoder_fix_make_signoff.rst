@@ -137,7 +137,7 @@ What stands
 - ``make latency`` (commit 6ca5f1b): 5.000 cycles a context up to a read latency of 42 cycles, 5.197 at 45 and
   5.54 at 50. ``sh tests/latency/run.sh 0`` fails as it must (the bench refuses a latency of 0 and the script
   prints no figure).
-- CI: ``.ci/run`` passed on clean clones of commits 9bb2164 (892 s) and 2c41fc9 (912 s).
+- CI: ``.ci/run`` passed on clean clones of commits 9bb2164 (892 s), 2c41fc9 (912 s) and 653dc1d (817 s).
 - ``runs/signoff.csv`` holds the nodelet's figures of r19 and, until the tile is signed off again, the tile's of
   r18. ``runs/nodelet_final.png`` is r19's nodelet; the tile's pictures and drop maps are r18's.
 - Nodelet drop at 1.25 x peak: VDD 0.455% and VSS 0.521% (at most 0.8%), 105.98 mW.

@@ -51,7 +51,7 @@ folder, restarted in the same folder after each stop that a later commit mended.
 | Scan | 8 chains a nodelet, 4 in the top, within 2% | nodelet chains checked and shifting (r19); 4 x 1,660 in the top, 36 tile chains whole and shifting (r18) | `make check-chains`, `make scan-sim` |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% | nodelet 30/30 and 20/20, tile 29/30 and 20/20 (the survivor proved harmless by `make formal`); lines 99.69% and 99.76%, branches 99.78% and 99.82% (CI of commit 2c41fc9) | CI, `make formal` |
 | DRC, LVS, routing | clean | nodelet passes sign-off with 0 router markers (r19); tile passed with 0 markers (r18) | sign-off; `make measure-route-markers` |
-| CI | aims at 20 minutes | `.ci/run` on a clean clone of commit 2c41fc9 with an empty HOME: passed in 912 s (15.2 minutes) | `.ci/run` |
+| CI | aims at 20 minutes | `.ci/run` on a clean clone of commit 653dc1d with an empty HOME: passed in 817 s (13.6 minutes); later commits change run records and this README only | `.ci/run` |
 
 ### Closed
 - Specification, interface, review table, Murphi models; RTL of both levels at full size, frozen at commit
