@@ -66,6 +66,6 @@ set max_layer M7
 set min_clock_layer M4
 
 # placement and repair
-set place_density 0.45
+set place_density 0.60
 set sdc_files {constraints/tile/flow.sdc constraints/tile/budgets.sdc}
 set hold_margin_files {constraints/tile/hold_margins.sdc}
