@@ -141,3 +141,9 @@ What stands
 - ``runs/signoff.csv`` holds the nodelet's figures of r19 and, until the tile is signed off again, the tile's of
   r18. ``runs/nodelet_final.png`` is r19's nodelet; the tile's pictures and drop maps are r18's.
 - Nodelet drop at 1.25 x peak: VDD 0.455% and VSS 0.521% (at most 0.8%), 105.98 mW.
+
+Afterwards
+----------
+
+The tile's stop in its global route stage had its cause in placement: at a density of 0.45 the center could not
+hold the top's logic. r20 (commit 8b691e5, density 0.60) takes the tile of the same RTL to ``SIGNOFF PASS tile``.

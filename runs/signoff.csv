@@ -17,16 +17,16 @@ nodelet,wire_length_um,361730
 tile,bench_cycles_per_context,5
 tile,bench_workload_end_ns,7676.7
 tile,bench_workload_start_ns,989.1
-tile,cell_area_um2,4515.11
-tile,core_area_um2,75136.8
-tile,die_area_um2,78709.1
+tile,cell_area_um2,4404.38
+tile,core_area_um2,75317.8
+tile,die_area_um2,78897.6
 tile,excepted_endpoints,6
 tile,exceptions,12
-tile,hold_slack_ns,0.003678
+tile,hold_slack_ns,0.001853
 tile,max_delays_ns,1.111
 tile,period_ns,1.111
-tile,power_mw,448.078
-tile,setup_slack_ns,0.011154
+tile,power_mw,446.966
+tile,setup_slack_ns,0.011409
 tile,synth_cells,18569
 tile,timed_endpoints,47064
-tile,wire_length_um,304706
+tile,wire_length_um,255396

@@ -7,7 +7,7 @@ five 128-bit flits and the instruction runs at its home. A five-port credit-base
 and the chip network, with a shared 25-context overflow queue and a decoder for in-band configuration packets. The
 design has two levels: the `nodelet`, hardened once and placed four times, and the `tile`.
 
-![The tile of release 1.0 (runs/r18): four nodelets on the south band, the top's logic and overflow memory in the center](runs/tile_final.png)
+![The tile of r20: four nodelets on the south band, the top's logic and overflow memory in the center](runs/tile_final.png)
 
 The documents are in `doc/` (reStructuredText): the specification, the interface, the protocol models, the
 design-review table and the integration notes for the chip team. `runs/` holds the table of runs, a record of each
@@ -18,68 +18,78 @@ run that decided something, and small pictures of the layouts and drop maps.
 Release 1.0 (tag `v1.0`, runs/r18) signed off both levels of the RTL of commit 84be6e7. That RTL performed a
 load or store that names a register above 15 instead of ending the thread (design review, closure finding 22).
 Commit d8a371a gates every class of instruction that acts with the decoder's `legal`, and
-`+test=illegal_register` shows the old decoder failing and the new one passing. The RTL of commit d8a371a is now
-the frozen RTL, and both levels are laid out again from it in r19, a `make -j3 signoff` from an empty build
-folder, restarted in the same folder after each stop that a later commit mended.
+`+test=illegal_register` shows the old decoder failing and the new one passing. The RTL of commit d8a371a is the
+frozen RTL, and both levels are laid out again from it.
 
 - **Nodelet: `SIGNOFF PASS nodelet` (28 passed)** on r19, with setup +9.97 ps and hold +6.95 ps. Hold inside the
-  nodelet now keeps the 6 ps above the hold uncertainty that the budget asks.
-- **Tile: not signed off on the current RTL.** r19's tile did not get past its global route stage in this run.
-  Nets from the switch's logic in the south band under the inner nodelets are routed round those nodelets, and
-  setup reads -921 ps on the global route, -397 ps after a repair that reads the route itself (runs/r19). The tile's figures below are those of release 1.0 (r18),
-  on the RTL before commit d8a371a, and are marked so.
-- The memory-latency bound of the five-cycle rate is measured now (`make latency`). It holds to a read latency of
+  nodelet keeps the 6 ps above the hold uncertainty that the budget asks. r20's make ran the nodelet's sign-off
+  again on the same database and passed.
+- **Tile: `SIGNOFF PASS tile` (29 passed)** on r20 (commit 8b691e5), with setup +11.41 ps and hold +1.85 ps.
+  Flat timing is met in every mode and corner. r19's tile had stopped in its global route stage at -397 ps.
+  - Cause: at a placement density of 0.45 the center could not hold the top's logic, so the switch's input buffers
+    of the outer nodelets went into the band under the inner nodelets. After the clock stage, their nets to the
+    center were routed round the nodelets.
+  - Fix: commit 8b691e5 places the tile at 0.60. Every switch cell stays in the center, and the first global
+    route after the clock stage reads -31 ps, against -722 ps before (runs/r20).
+- The memory-latency bound of the five-cycle rate is measured (`make latency`). It holds to a read latency of
   42 cycles with 16 threads, not the 50 that the plan had derived (**missed**).
+- Partition skew is **missed**: up to 46.2 ps against 30 ps (r20).
 
-**The design is not signed off.**
+All figures below come from runs on the RTL of commit d8a371a: the nodelet's from r19, the tile's from r20 (flow
+commit 8b691e5). Only the CI row is from a later commit.
+
+**Both levels pass sign-off. The design is not closed in full:** partition skew and the rate against read
+latency miss their targets, and no make has yet run from an empty folder to its end.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, 5% OCV, 30 ps uncertainty | nodelet +9.97 ps (r19); tile +11.2 ps and flat +8.0 ps over every mode and corner (r18, earlier RTL) | sign-off; `make measure-flat-timing` |
-| Hold | met at every corner | nodelet +6.95 ps (r19); tile +3.7 ps, flat +4.7 ps in func and capture and +3.7 ps in shift at FF (r18, earlier RTL) | sign-off; `make measure-flat-timing` |
+| Core clock, setup at SS | 1.111 ns, 5% OCV, 30 ps uncertainty | nodelet +9.97 ps (r19); tile +11.41 ps; flat +10.11 ps over every mode and corner (r20) | sign-off; `make measure-flat-timing` |
+| Hold | met at every corner | nodelet +6.95 ps (r19); tile +1.85 ps; flat +1.85 ps in func and capture and +3.27 ps in shift at FF (r20) | sign-off; `make measure-flat-timing` |
 | Hold inside a nodelet | 6 ps above the hold uncertainty | +6.95 ps in shift and +8.2 ps in func and capture at FF (r19) | sign-off |
-| Contexts per nodelet | one sent and one accepted every 5 cycles | 5.00 cycles (r19) | workload run in sign-off |
+| Contexts per nodelet | one sent and one accepted every 5 cycles | 5.00 cycles (r19, r20) | workload run in sign-off |
 | Context rate against read latency | the plan's derivation: the rate holds to about 50 cycles with 16 threads | 5.000 up to 42 cycles, 5.197 at 45, 5.54 at 50 (commit 6ca5f1b, **missed**) | `make latency` |
 | Hop latency | at most 8 edges | 7 (inner 5) | `make hop` |
-| Cells | planned from a census by unit (specification, Cell counts): nodelet 29,900, top 18,600, tile 138,200; first estimate 24,000, 10,000 and 106,000 | nodelet 30,141 and top 18,575 synthesised (r19); tile 138,153 (r18) | sign-off `size` |
-| Outline | nodelet at most 15,000 um2, tile at most 79,500 um2 | nodelet 14,889 um2 (r19); tile floorplan 78,898 um2 (r19), 78,709 um2 signed off (r18) | sign-off goals |
-| SLVT share | at most 32% | nodelet 8.65%, top 11.83%, tile 9.12% (r18, earlier RTL) | `make measure-slvt` |
-| Hold buffers | under 8% of cell area | nodelet 2.11%, top 3.00%, tile 2.27% (r18, earlier RTL) | `make measure-hold-buffers` |
-| Static IR, functional | 0.8% nodelet, 1.6% tile at 1.25 x peak | nodelet 0.455% / 0.521% (106.0 mW, r19); tile 1.169% / 1.141% (448.1 mW, r18, earlier RTL) | sign-off `ir` |
-| Static IR, shift | same shares at 50% toggle | nodelet 0.241% / 0.221%; tile 0.383% / 0.454% (r18, earlier RTL) | `make measure-shift-ir` |
-| Partition skew | 30 ps at each boundary and corner | up to 74.9 ps at SS and 45.8 ps at FF (r18, **missed**) | `make measure-clock-skew` |
-| Scan | 8 chains a nodelet, 4 in the top, within 2% | nodelet chains checked and shifting (r19); 4 x 1,660 in the top, 36 tile chains whole and shifting (r18) | `make check-chains`, `make scan-sim` |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% | nodelet 30/30 and 20/20, tile 29/30 and 20/20 (the survivor proved harmless by `make formal`); lines 99.69% and 99.76%, branches 99.78% and 99.82% (CI of commit 2c41fc9) | CI, `make formal` |
-| DRC, LVS, routing | clean | nodelet passes sign-off with 0 router markers (r19); tile passed with 0 markers (r18) | sign-off; `make measure-route-markers` |
-| CI | aims at 20 minutes | `.ci/run` on a clean clone of commit 653dc1d with an empty HOME: passed in 817 s (13.6 minutes); later commits change run records and this README only | `.ci/run` |
+| Cells | planned from a census by unit (specification, Cell counts): nodelet 29,900, top 18,600, tile 138,200; first estimate 24,000, 10,000 and 106,000 | nodelet 30,141 (r19) and top 18,569 (r20) synthesised; tile 139,133 | sign-off `size` |
+| Outline | nodelet at most 15,000 um2, tile at most 79,500 um2 | nodelet 14,889 um2 (r19); tile 78,898 um2 (r20) | sign-off goals |
+| SLVT share | at most 32% | nodelet 7.21%, top 9.36%, tile 7.51% (r20) | `make measure-slvt` |
+| Hold buffers | under 8% of cell area | nodelet 2.20%, top 2.51%, tile 2.25% (r20) | `make measure-hold-buffers` |
+| Static IR, functional | 0.8% nodelet, 1.6% tile at 1.25 x peak | nodelet 0.455% / 0.521% (106.0 mW, r19); tile 1.129% / 1.170% (447.0 mW, r20) | sign-off `ir` |
+| Static IR, shift | same shares at 50% toggle | nodelet 0.241% / 0.221%; tile 0.420% / 0.657% (r20) | `make measure-shift-ir` |
+| Partition skew | 30 ps at each boundary and corner | up to 46.2 ps at SS and 45.1 ps at FF (r20, **missed**) | `make measure-clock-skew` |
+| Scan | 8 chains a nodelet, 4 in the top, within 2% | nodelet chains checked and shifting (r19); 4 x 1,660 in the top, 36 tile chains whole and shifting (r20) | `make check-chains`, `make scan-sim` |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% | r20's sign-off runs: nodelet 30/30 and 20/20; tile 29/30 and 19/20. Both tile survivors are proved harmless by `make formal`, and the second is "set aside" in some CI runs. Lines 99.69% (nodelet) and 99.76% (tile), branches 99.78% and 99.82% | sign-off, CI, `make formal` |
+| DRC, LVS, routing | clean | both levels pass sign-off, with 0 router markers (nodelet r19, tile r20) | sign-off; `make measure-route-markers` |
+| CI | aims at 20 minutes | `.ci/run` on a clean clone of commit 653dc1d with an empty HOME: passed in 817 s (13.6 minutes) | `.ci/run` |
 
 ### Closed
 - Specification, interface, review table, Murphi models; RTL of both levels at full size, frozen at commit
   d8a371a; benches, coverage and mutants above their bars, `+test=illegal_register` among the bench runs.
 - A load or store that names a register above 15 ends the thread and sends nothing (commit d8a371a).
-- The nodelet of the current RTL is signed off (r19), with hold inside it above its budget of 6 ps over the hold
-  uncertainty.
+- Both levels of the current RTL pass sign-off: the nodelet in r19 and the tile in r20. Hold inside the nodelet
+  is above its budget of 6 ps over the hold uncertainty.
+- The tile's global route after the clock stage (r19's stop). Commit 8b691e5 keeps the switch's logic in the
+  center (runs/r20).
 - The top's clock tree has been read and rebuilt. Its chains are put in leaf order after the tree (r15, r16).
-- Flat timing met in every mode and corner on the tile of the earlier RTL (r18).
-- The tile's shift drop: the spot was a tie cell given input activity by the analysis, not a weak grid.
+- Flat timing is met in every mode and corner on the tile of the current RTL (r20).
+- The tile's shift drop: the spot was a tie cell that the analysis gave input activity, not a weak grid.
 - The planned size, corrected from a census by unit.
-- The tile's change order routes clean (r17, r18) and `make measure-route-markers` fails on any marker that the
-  router leaves.
+- The tile's change order routes clean (r17, r18, r20), and `make measure-route-markers` fails on any marker that
+  the router leaves.
 - The hand-off package: `make views` builds it, and the r14 views were read as an integrator would
   (doc/integration.rst, Delivered views).
 
 ### Open
 Partition skew, the rate against read latency and the run from an empty folder are rows in `signoff/pending`
-(`boundary_skew`, `context_rate_latency`, `closing_run`). The tile's sign-off on the current RTL has not run.
-- The tile of the current RTL is not laid out (r19). Its global route stage reads setup -397 ps at best, because
-  nets from the switch's logic in the south band under the inner nodelets are routed round the nodelets, and the
-  repairs tried in r19 (runs/r19) did not mend it. Release 1.0's tile (r18) is of the earlier RTL.
-- Partition skew, up to 74.9 ps at SS on r18 (84.0 ps on r14). Three forms of balancing have missed it (runs/r10,
-  r11, r15 and r16).
+(`boundary_skew`, `context_rate_latency`, `closing_run`).
+- Partition skew: up to 46.2 ps at SS on r20, down from 74.9 ps on r18. Nothing was changed for it, and the
+  cause of the drop has not been looked into. Three forms of balancing have missed it (runs/r10, r11, r15 and
+  r16).
 - The five-cycle rate against read latency holds to 42 cycles with 16 threads, not to the plan's 50 (`make
   latency`). Raising it needs more threads or a shorter slot time, a change of the RTL.
-- No make of one commit has run from an empty folder to the end: r19 was restarted in its folder after each
-  mended stop.
+- No make of one commit has run from an empty folder to the end.
+  - r20 ran the tile from synthesis in a copy of r19's folder, on r19's nodelet.
+  - r19 was restarted in its folder after each mended stop.
+- The tile's hold at sign-off is +1.85 ps (r20), thinner than r18's +3.7 ps. It meets the limit.
 - The `DRT-1231` retry in the tile's change order has never had to run, so it has not been exercised.
 - The comparison of the Liberty and mode SDC views with sign-off, and the LEF reading, were made on r14's views
   only. The floorplan check has no tile targets.
