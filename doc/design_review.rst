@@ -389,5 +389,14 @@ of runs, and r15 is the closing ``make signoff`` from an empty build folder.
      - high
      - The decoder gates every class that acts (``load``, ``store``, ``branch``, ``jump``, ``jump_register``)
        with ``legal``, so an instruction that ends the thread does nothing else. The RTL of commit d8a371a,
-       laid out again in r19.
+       laid out again in r19 (nodelet) and r20 (tile), both signed off.
      - ``+test=illegal_register`` (fails on the decoder before d8a371a with stores of zero at the local home)
+   * - 23
+     - The tile's global route stage ended at -397 ps on the current RTL (r19). At the placement density of
+       0.45, the center could not hold the top's logic, so global placement put 854 cells of the switch's input
+       buffers for the outer nodelets in the 4.6 um band under the inner nodelets. After the clock stage, the
+       router took their nets to the center round the nodelets: -722 ps at the first global route.
+     - high
+     - The tile is placed at a density of 0.60 (commit 8b691e5). The center then holds every switch cell, and
+       the bands hold only the memory-port buffers.
+     - r20's first global route after the clock stage (-31 ps, no overflow) and ``SIGNOFF PASS tile``

@@ -5,14 +5,13 @@ The tile is delivered as one hardened block, 721.572 x 109.08 um in r14, with it
 draws its supply from its own M8 and M9 mesh under the chip's bumps, takes one core clock and two shift clocks at
 the south edge, and talks to the chip over four memory channels on the south edge and one network port on the north
 edge. This chapter gives what the chip around the tile must provide and what it may rely on. Ports, packets and
-registers are in the Interface chapter. Release 1.0 comes from run r18. Figures marked r18 come from that run.
-Figures marked r14 come from the run whose delivered views were read under Delivered views. Both runs' sign-off
-gives the same die, 78,709 um2.
+registers are in the Interface chapter. Release 1.0 came from run r18. Figures marked r14 come from the run whose
+delivered views were read under Delivered views.
 
-The figures of r14 and r18 belong to the RTL before commit d8a371a, whose decoder performed a load or store that
-names a register above 15. The current RTL has been laid out again only at the nodelet level (r19, signed off);
-the tile of the current RTL has no routed database yet, so the tile's views and figures here are those of the
-earlier RTL. In r19 the nodelet's die grew to 14,889 um2 and the tile's floorplan to 78,898 um2.
+The current RTL (commit d8a371a) ends the thread on a load or store that names a register above 15, where the
+earlier RTL performed it. Its nodelet was signed off in r19, with a die of 14,889 um2. Its tile was signed off in
+r20 (flow commit 8b691e5), with a die of 723.3 x 109.08 um, 78,898 um2. Figures marked r19 or r20 belong to the
+current RTL. Figures marked r14 or r18 belong to the earlier RTL, whose tile had a die of 78,709 um2.
 
 Placement in the strip
 ----------------------
@@ -183,14 +182,15 @@ limits.
      - 421.5, 442.5; 303.1, 316.8; 234.6, 244.1
 
 The sign-off figures are rising-edge arrivals at the 6,641 clock pins of the top's registers, each taken midway
-between its early and its late arrival. On r18 (``make measure-clock-skew``, taken the same way):
+between its early and its late arrival. On r20 (``make measure-clock-skew``, taken the same way; shift mode for
+``scan_clk_even``):
 
-- ``clk`` at SS: 622.8 to 766.9 ps, mean 693.9 ps.
-- ``clk`` at FF: 336.8 to 422.8 ps, mean 378.1 ps.
-- ``scan_clk_even`` at SS: 757.9 to 783.6 ps, mean 767.0 ps.
-- ``scan_clk_even`` at FF: 419.8 to 439.3 ps, mean 425.8 ps.
+- ``clk`` at SS: 639.4 to 700.4 ps, mean 678.0 ps.
+- ``clk`` at FF: 339.3 to 376.2 ps, mean 361.0 ps.
+- ``scan_clk_even`` at SS: 579.0 to 602.9 ps, mean 588.8 ps.
+- ``scan_clk_even`` at FF: 322.7 to 337.9 ps, mean 328.2 ps.
 
-TT and the Liberty columns were not measured again on r18. ``scan_clk_odd`` reaches only the registers of ``u_nodelet1`` and
+TT and the Liberty columns were not measured again on r18 or r20. ``scan_clk_odd`` reaches only the registers of ``u_nodelet1`` and
 ``u_nodelet3``, so only the views give its insertion delay.
 
 The chip's tree must bring the edge to the tile's ``clk`` pin one insertion delay ahead of the registers on the other
@@ -371,7 +371,7 @@ simulates. The drops of the two levels add, and the limit is shared as 0.8% for 
 Shift at 50% flop toggle is held to the same shares on the same grid. The chip's grid above the bumps is not
 included.
 
-.. list-table:: Static IR drop (r18)
+.. list-table:: Static IR drop (nodelet r19, tile r20)
    :header-rows: 1
 
    * - Level
@@ -384,7 +384,7 @@ included.
      - functional, 106.0 mW
      - 0.8%
      - 0.455%
-     - 0.487%
+     - 0.521%
      - pass (sign-off)
    * - nodelet
      - shift, 50% toggle
@@ -393,21 +393,22 @@ included.
      - 0.221%
      - pass (``make measure-shift-ir``)
    * - tile
-     - functional, 448.1 mW
+     - functional, 447.0 mW
      - 1.6%
-     - 1.169%
-     - 1.141%
+     - 1.129%
+     - 1.170%
      - pass (sign-off)
    * - tile
      - shift, 50% toggle
      - 1.6%
-     - 0.383%
-     - 0.454%
+     - 0.420%
+     - 0.657%
      - pass (``make measure-shift-ir``)
 
-Added, the functional drops reach 1.624% (VDD) and 1.628% (VSS) of the 2.4%, and the shift drops 0.624% and 0.675%.
-The drop maps of both modes at both levels are ``runs/tile_ir_func.png``, ``runs/tile_ir_shift.png``,
-``runs/nodelet_ir_func.png`` and ``runs/nodelet_ir_shift.png`` (r18). The tile's maps draw each nodelet's own
+Added, the functional drops reach 1.584% (VDD) and 1.691% (VSS) of the 2.4%, and the shift drops 0.661% and 0.878%.
+The drop maps of both modes are ``runs/tile_ir_func.png`` and ``runs/tile_ir_shift.png`` (r20), and
+``runs/nodelet_ir_func.png`` and ``runs/nodelet_ir_shift.png`` (r18, the nodelet of the earlier RTL; its drop
+figures in r19 are within 0.034 points of r18's). The tile's maps draw each nodelet's own
 drop inside its outline.
 
 Estimates
@@ -440,22 +441,22 @@ overflow queue's one context every five cycles, and a bench run measured 9.82 cy
 (``tile_tb +test=latency +latency=55 +threads=24``) gave 9.03 cycles a context, near that overflow figure. That
 case was not looked into further.
 
-The tile is not signed off in full. Both sign-off runs of r18 pass, and one project measurement still misses:
+The tile is not closed in full. Both levels of the current RTL pass sign-off (nodelet r19, tile r20), and one
+project measurement still misses:
 
-.. list-table:: Open misses (r18)
+.. list-table:: Open misses (r20)
    :header-rows: 1
 
    * - Measurement
      - Target
-     - r18
+     - r20
    * - skew between partitions
      - 30 ps
-     - in func and capture, 9.0, 74.9, 65.2 and 30.8 ps at SS (nodelets 0 to 3) and up to 45.8 ps at FF; in
-       shift, up to 57.3 ps at SS
+     - in func and capture, 34.9, 41.6, 40.0 and 46.2 ps at SS (nodelets 0 to 3) and up to 45.1 ps at FF; in
+       shift, up to 45.3 ps at SS
 
-The r14 misses of flat timing, the top's hold buffers and the tile's shift drop are closed in r18. Flat timing
-gives setup +8.0 ps at SS and hold +4.7 ps (func) and +3.7 ps (shift) at FF. The top's hold buffers are 3.00% of its
-cell area, and the shift drop is given under Power. The cell counts are planned from a census (Specification,
+Flat timing on r20 gives setup +10.11 ps at SS and hold +1.85 ps (func and capture) and +3.27 ps (shift) at FF.
+The top's hold buffers are 2.51% of its cell area, and the shift drop is given under Power. The cell counts are planned from a census (Specification,
 Cell counts).
 
 The chip must also allow for these properties of the delivered views:
