@@ -1,5 +1,5 @@
 r20: the tile's placement density, and the tile of the current RTL signed off
-============================================================================
+=============================================================================
 
 The tile of commit d8a371a's RTL stopped in r19 in its global route stage, at -397.2 ps after every repair tried
 there. r20 takes the cause to placement. Commit 8b691e5 raises the tile's placement density from 0.45 to 0.60 and
