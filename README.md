@@ -15,25 +15,17 @@ run that decided something, and small pictures of the layouts and drop maps.
 
 ## Status
 
-Release 1.0 (tag `v1.0`, runs/r18) signed off both levels of the RTL of commit 84be6e7. That RTL performed a
-load or store that names a register above 15 instead of ending the thread (design review, closure finding 22).
-Commit d8a371a gates every class of instruction that acts with the decoder's `legal`, and
-`+test=illegal_register` shows the old decoder failing and the new one passing. The RTL of commit d8a371a is the
-frozen RTL, and both levels are laid out again from it.
+The frozen RTL is that of commit d8a371a. Release 1.0 (tag `v1.0`, runs/r18) was laid out from the RTL of commit
+84be6e7, which performed a load or store that names a register above 15 instead of ending the thread (design
+review, finding 22); `+test=illegal_register` fails on that RTL and passes on the current one.
 
-- **Nodelet: `SIGNOFF PASS nodelet` (28 passed)** on r19, with setup +9.97 ps and hold +6.95 ps. Hold inside the
-  nodelet keeps the 6 ps above the hold uncertainty that the budget asks. r20's make ran the nodelet's sign-off
-  again on the same database and passed.
-- **Tile: `SIGNOFF PASS tile` (29 passed)** on r20 (commit 8b691e5), with setup +11.41 ps and hold +1.85 ps.
-  Flat timing is met in every mode and corner. r19's tile had stopped in its global route stage at -397 ps.
-  - Cause: at a placement density of 0.45 the center could not hold the top's logic, so the switch's input buffers
-    of the outer nodelets went into the band under the inner nodelets. After the clock stage, their nets to the
-    center were routed round the nodelets.
-  - Fix: commit 8b691e5 places the tile at 0.60. Every switch cell stays in the center, and the first global
-    route after the clock stage reads -31 ps, against -722 ps before (runs/r20).
-- The memory-latency bound of the five-cycle rate is measured (`make latency`). It holds to a read latency of
-  42 cycles with 16 threads, not the 50 that the plan had derived (**missed**).
-- Partition skew is **missed**: up to 46.2 ps against 30 ps (r20).
+- **Nodelet: `SIGNOFF PASS nodelet` (28 passed)** on r19: setup +9.97 ps and hold +6.95 ps. Hold inside the
+  nodelet keeps the 6 ps above the hold uncertainty that the budget asks.
+- **Tile: `SIGNOFF PASS tile` (29 passed)** on r20 (flow commit 8b691e5): setup +11.41 ps and hold +1.85 ps.
+  Flat timing is met in every mode and corner.
+- The five-cycle rate holds to a read latency of 42 cycles with 16 threads, not the 50 that the plan had derived
+  (`make latency`, **missed**).
+- Partition skew reaches 46.2 ps against 30 ps (r20, **missed**).
 
 All figures below come from runs on the RTL of commit d8a371a: the nodelet's from r19, the tile's from r20 (flow
 commit 8b691e5). Only the CI row is from a later commit.
@@ -67,8 +59,8 @@ latency miss their targets, and no make has yet run from an empty folder to its 
 - A load or store that names a register above 15 ends the thread and sends nothing (commit d8a371a).
 - Both levels of the current RTL pass sign-off: the nodelet in r19 and the tile in r20. Hold inside the nodelet
   is above its budget of 6 ps over the hold uncertainty.
-- The tile's global route after the clock stage (r19's stop). Commit 8b691e5 keeps the switch's logic in the
-  center (runs/r20).
+- The tile's placement keeps the switch's logic in the center, and its global route after the clock stage has
+  no detour round the nodelets (design review, finding 23; runs/r20).
 - The top's clock tree has been read and rebuilt. Its chains are put in leaf order after the tree (r15, r16).
 - Flat timing is met in every mode and corner on the tile of the current RTL (r20).
 - The tile's shift drop: the spot was a tie cell that the analysis gave input activity, not a weak grid.
