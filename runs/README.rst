@@ -14,8 +14,9 @@ build folder), r15a from commit df980c0 (``make -j3 signoff`` from an empty buil
 from an empty build folder) with the tile's change order again from commit 258b8ba, r17 from commit 42d0947 and
 r18 from commit 9682ce1 (each ``make -j3 signoff`` in a copy of the previous run's folder, which redid the tile's
 change order and what follows it), and r19 from commits d8a371a to 2c41fc9 (``make -j3 signoff`` from an empty
-build folder, restarted in it after each stop; its record names the commit of each row), and r20 from commit 8b691e5
-(the tile from synthesis by ``make -j3 signoff`` in a copy of r19's folder, on r19's nodelet).
+build folder, restarted in it after each stop; its record names the commit of each row), r20 from commit 8b691e5
+(the tile from synthesis by ``make -j3 signoff`` in a copy of r19's folder, on r19's nodelet), and r21 from the same
+commit (``make -j3 signoff`` from an empty build folder, without a restart).
 
 .. list-table::
    :header-rows: 1
@@ -482,6 +483,24 @@ build folder, restarted in it after each stop; its record names the commit of ea
    * - r20, commit 8b691e5, 12 threads
      - tile
      - sign-off (SIGNOFF PASS); flat timing met
+     - +11.4
+     - 0
+     - +1.9
+     - 0
+     - 0 router markers
+     - 4,404
+   * - r21, commit 8b691e5 from an empty folder, 14 and 12 threads
+     - nodelet
+     - sign-off (SIGNOFF PASS), equal to r19
+     - +9.97
+     - 0
+     - +6.95
+     - 0
+     - 0 router markers
+     - 5,157
+   * - r21, commit 8b691e5 from an empty folder, 12 threads
+     - tile
+     - sign-off (SIGNOFF PASS); flat timing met; every figure equal to r20's
      - +11.4
      - 0
      - +1.9

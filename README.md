@@ -23,6 +23,8 @@ review, finding 22); `+test=illegal_register` fails on that RTL and passes on th
   nodelet keeps the 6 ps above the hold uncertainty that the budget asks.
 - **Tile: `SIGNOFF PASS tile` (29 passed)** on r20 (flow commit 8b691e5): setup +11.41 ps and hold +1.85 ps.
   Flat timing is met in every mode and corner.
+- r21, a `make signoff` of commit 8b691e5 from an empty build folder, gave both levels again with every recorded
+  and measured figure equal to r19's (nodelet) and r20's (tile).
 - The five-cycle rate holds to a read latency of 42 cycles with 16 threads, not the 50 that the plan had derived
   (`make latency`, **missed**).
 - Partition skew reaches 46.2 ps against 30 ps (r20, **missed**).
@@ -31,7 +33,7 @@ All figures below come from runs on the RTL of commit d8a371a: the nodelet's fro
 commit 8b691e5). Only the CI row is from a later commit, 4fb7e9e.
 
 **Both levels pass sign-off. The design is not closed in full:** partition skew and the rate against read
-latency miss their targets, and no make has yet run from an empty folder to its end.
+latency miss their targets.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
@@ -59,6 +61,8 @@ latency miss their targets, and no make has yet run from an empty folder to its 
 - A load or store that names a register above 15 ends the thread and sends nothing (commit d8a371a).
 - Both levels of the current RTL pass sign-off: the nodelet in r19 and the tile in r20. Hold inside the nodelet
   is above its budget of 6 ps over the hold uncertainty.
+- `make signoff` from an empty build folder runs to its end and reproduces the signed-off levels (r21). It ends in
+  failure only because `make measure` fails on partition skew.
 - The tile's placement keeps the switch's logic in the center, and its global route after the clock stage has
   no detour round the nodelets (design review, finding 23; runs/r20).
 - The top's clock tree has been read and rebuilt. Its chains are put in leaf order after the tree (r15, r16).
@@ -71,16 +75,13 @@ latency miss their targets, and no make has yet run from an empty folder to its 
   (doc/integration.rst, Delivered views).
 
 ### Open
-Partition skew, the rate against read latency and the run from an empty folder are rows in `signoff/pending`
-(`boundary_skew`, `context_rate_latency`, `closing_run`).
+Partition skew and the rate against read latency are rows in `signoff/pending` (`boundary_skew`,
+`context_rate_latency`).
 - Partition skew: up to 46.2 ps at SS on r20, down from 74.9 ps on r18. Nothing was changed for it, and the
   cause of the drop has not been looked into. Three forms of balancing have missed it (runs/r10, r11, r15 and
   r16).
 - The five-cycle rate against read latency holds to 42 cycles with 16 threads, not to the plan's 50 (`make
   latency`). Raising it needs more threads or a shorter slot time, a change of the RTL.
-- No make of one commit has run from an empty folder to the end.
-  - r20 ran the tile from synthesis in a copy of r19's folder, on r19's nodelet.
-  - r19 was restarted in its folder after each mended stop.
 - The tile's hold at sign-off is +1.85 ps (r20), thinner than r18's +3.7 ps. It meets the limit.
 - The `DRT-1231` retry in the tile's change order has never had to run, so it has not been exercised.
 - The comparison of the Liberty and mode SDC views with sign-off, and the LEF reading, were made on r14's views
