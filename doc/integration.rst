@@ -441,19 +441,22 @@ overflow queue's one context every five cycles, and a bench run measured 9.82 cy
 (``tile_tb +test=latency +latency=55 +threads=24``) gave 9.03 cycles a context, near that overflow figure. That
 case was not looked into further.
 
-The tile is not closed in full. Both levels of the current RTL pass sign-off (nodelet r19, tile r20), and one
-project measurement still misses:
+The tile is not closed in full. Both levels of the current RTL pass sign-off (nodelet r19, tile r20), and two
+project measurements still miss:
 
-.. list-table:: Open misses (r20)
+.. list-table:: Open misses
    :header-rows: 1
 
    * - Measurement
      - Target
-     - r20
+     - Measured
    * - skew between partitions
      - 30 ps
-     - in func and capture, 34.9, 41.6, 40.0 and 46.2 ps at SS (nodelets 0 to 3) and up to 45.1 ps at FF; in
-       shift, up to 45.3 ps at SS
+     - r20 (``make measure-clock-skew``): in func and capture, 34.9, 41.6, 40.0 and 46.2 ps at SS (nodelets 0 to
+       3) and up to 45.1 ps at FF; in shift, up to 45.3 ps at SS
+   * - context rate against read latency
+     - the five-cycle rate up to about 50 cycles of read latency with 16 threads
+     - ``make latency`` at commit 6ca5f1b: 5.000 cycles a context up to 42 cycles, 5.197 at 45, 5.54 at 50
 
 Flat timing on r20 gives setup +10.11 ps at SS and hold +1.85 ps (func and capture) and +3.27 ps (shift) at FF.
 The top's hold buffers are 2.51% of its cell area, and the shift drop is given under Power. The cell counts are planned from a census (Specification,

@@ -611,9 +611,10 @@ be sent into logic that is still in reset, and none is owed after reset. The cre
 zero and come back from the network receiver after both inits of ``net_out_`` have ended. That counter has 6 bits,
 so the network receiver's buffer may hold at most 63 flits.
 
-**Link init.** One register drives both ``net_in_rx_init`` and ``net_out_init``. It is high during reset and for
-4 cycles after. ``net_in_init``, ``net_out_rx_init`` and ``net_out_credit`` are registered on entry. The registered
-inits act one cycle late, so the raw ``net_in_init`` also stops a credit and the raw ``net_out_rx_init`` also stops
+**Link init.** One register drives both ``net_in_rx_init`` and ``net_out_init``. It is high during reset and
+until the eighth rising edge of ``clk`` after ``rst_n`` rises, three cycles after the tile's reset ends.
+``net_in_init``, ``net_out_rx_init`` and ``net_out_credit`` are registered on entry. The registered inits act one
+cycle late, so the raw ``net_in_init`` also stops a credit and the raw ``net_out_rx_init`` also stops
 a flit in the cycle in which they rise. The first ``net_in_credit`` follows one cycle after the tile's own init
 falls, or two cycles after ``net_in_init`` falls, whichever is later.
 
@@ -787,8 +788,9 @@ clock domain. The shift clocks have no reset.
    * - ``rst_n`` (the tile)
      - every thread, queue, buffer, credit counter and configuration register to its reset value; every transfer
        in flight inside the tile is discarded
-     - no port accepts a transfer; ``net_in_rx_init`` and ``net_out_init`` are high during reset and for 4 cycles
-       after; stale memory responses are taken and dropped until ``mem_idle`` is seen
+     - no port accepts a transfer; ``net_in_rx_init`` and ``net_out_init`` are high during reset and until the
+       eighth rising edge of ``clk`` after ``rst_n`` rises; stale memory responses are taken and dropped until
+       ``mem_idle`` is seen
    * - ``net_in_init`` (the network sender)
      - the rest of the network input buffer is discarded, except a context that has started to leave it; the
        credits owed are set to 13 less the flits kept
