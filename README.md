@@ -53,7 +53,7 @@ latency miss their targets.
 | Scan | 8 chains a nodelet, 4 in the top, within 2% | nodelet chains checked and shifting (r19); 4 x 1,660 in the top, 36 tile chains whole and shifting (r20) | `make check-chains`, `make scan-sim` |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% | r20's sign-off runs: nodelet 30/30 and 20/20; tile 29/30 and 19/20. Both tile survivors are proved harmless by `make formal`, and the second is "set aside" in some CI runs. Lines 99.69% (nodelet) and 99.76% (tile), branches 99.78% and 99.82% | sign-off, CI, `make formal` |
 | DRC, LVS, routing | clean | both levels pass sign-off, with 0 router markers (nodelet r19, tile r20) | sign-off; `make measure-route-markers` |
-| CI | aims at 20 minutes | `.ci/run` on a clean clone of commit 447c475 with an empty HOME: passed in 805 s (13.4 minutes); the later commit changes this README only | `.ci/run` |
+| CI | aims at 20 minutes | `.ci/run` on a clean clone of commit e6e1286 with an empty HOME: passed in 822 s (13.7 minutes); the later commit changes this README only | `.ci/run` |
 
 ### Closed
 - Specification, interface, review table, Murphi models; RTL of both levels at full size, frozen at commit
