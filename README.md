@@ -30,7 +30,7 @@ review, finding 22); `+test=illegal_register` fails on that RTL and passes on th
 - Partition skew reaches 46.2 ps against 30 ps (r20, **missed**).
 
 All figures below come from runs on the RTL of commit d8a371a: the nodelet's from r19, the tile's from r20 (flow
-commit 8b691e5). Only the CI row is from a later commit, 447c475.
+commit 8b691e5). Only the CI row is from a later commit, e6e1286.
 
 **Both levels pass sign-off. The design is not closed in full:** partition skew and the rate against read
 latency miss their targets.
