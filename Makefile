@@ -9,7 +9,7 @@ RTL_NODELET := $(sort $(wildcard rtl/nodelet/*.sv))
 RTL_TILE := $(sort $(wildcard rtl/tile/*.sv))
 SIM_MODELS := $(sort $(wildcard sim/macros/*.v)) sim/cells/asap7_cells.v
 
-.PHONY: all lint bench model hop xreset xreset-fails formal formal-fails ci signoff-ci early check-floorplan-gpl check-chains-gpl signoff clean
+.PHONY: all lint bench model hop xreset xreset-fails nodelet-reset nodelet-reset-fails formal formal-fails ci signoff-ci early check-floorplan-gpl check-chains-gpl signoff clean
 
 all: ci
 
@@ -39,6 +39,14 @@ xreset:
 
 xreset-fails:
 	sh tests/xreset/run.sh fails
+
+# the nodelet alone, with 16 and 32 threads: its control outputs in and after a reset, and the credits it owes
+# after one; nodelet-reset-fails shows the check failing on a lost reset of the ingress credit
+nodelet-reset:
+	sh tests/nodelet_reset/run.sh
+
+nodelet-reset-fails:
+	sh tests/nodelet_reset/run.sh fails
 
 # proofs that the mutants which sign-off leaves undecided change no output; formal-fails shows each failing
 formal:
@@ -72,7 +80,7 @@ check-chains-gpl: build/nodelet/4_gpl.odb
 	$(MAKE) check-chains check-chains-fails LEVEL=nodelet CHAIN_STAGE=4_gpl \
 	  CHAIN_DEFINITIONS=build/nodelet/scan_chains.json
 
-ci: lint hop xreset formal formal-fails signoff-ci nodelet-gpl check-floorplan-gpl check-chains-gpl early
+ci: lint hop xreset nodelet-reset nodelet-reset-fails formal formal-fails signoff-ci nodelet-gpl check-floorplan-gpl check-chains-gpl early
 
 # Every level from the RTL to GDS and its hand-off views, then the whole sign-off run of the nodelet and
 # of the tile, each recorded in runs/signoff.csv, and the project's own checks. Every check runs, a
@@ -80,7 +88,7 @@ ci: lint hop xreset formal formal-fails signoff-ci nodelet-gpl check-floorplan-g
 # Each check waits only for what it reads, so that with make -j the nodelet's sign-off run and checks
 # go on beside the tile's flow; the measurements read both runs' drop analyses.
 # SIGNOFF_THREADS_nodelet and SIGNOFF_THREADS_tile set each sign-off run's threads.
-OWN_CHECKS := hop xreset xreset-synth xreset-final measure \
+OWN_CHECKS := hop xreset nodelet-reset xreset-synth xreset-final measure \
   check-chains.nodelet check-chains.tile scan-sim.nodelet scan-sim.tile
 SIGNOFF_THREADS ?= $(THREADS)
 OWN_RESULTS := build/own_checks

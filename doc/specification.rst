@@ -1470,6 +1470,11 @@ above the limit of 8 edges, or above the 7 and 5 edges of the hop path table.
        pattern out intact (inverted for an odd flop count), and the capture loads the expected state
    * - four-state reset simulation (Icarus)
      - no control output of the tile is unknown after reset
+   * - nodelet reset simulation (Icarus)
+     - the nodelet alone, with 16 and with 32 threads, through a reset from power-up and five in mid-traffic:
+       every valid, credit and ready output is low while the reset acts, ``ingress_credit`` also in the first
+       cycle after it, no such output is unknown after it, and the switch side's ingress credits come back to the
+       queue's 60 places once the link is quiet and never go beyond them
    * - flat timing
      - setup and hold across the partition boundaries of the assembled tile, in every mode and at both corners
    * - floorplan and scan target check (``check_floorplan``)

@@ -59,6 +59,9 @@ latency miss their targets.
 - Specification, interface, review table, Murphi models; RTL of both levels at full size, frozen at commit
   d8a371a; benches, coverage and mutants above their bars, `+test=illegal_register` among the bench runs.
 - A load or store that names a register above 15 ends the thread and sends nothing (commit d8a371a).
+- The nodelet's own ports through a reset: `make nodelet-reset` runs the nodelet alone with 16 and 32 threads and
+  fails when a control output is high or unknown in reset, or when a credit is owed from before one. `make
+  nodelet-reset-fails` shows it failing on the ingress credit register with its reset removed.
 - Both levels of the current RTL pass sign-off: the nodelet in r19 and the tile in r20. Hold inside the nodelet
   is above its budget of 6 ps over the hold uncertainty.
 - `make signoff` from an empty build folder runs to its end and reproduces the signed-off levels (r21). It ends in
@@ -96,7 +99,7 @@ OpenROAD-flow-scripts' ASAP7 platform under `$FLOW_HOME`. `make model` also need
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, as `.ci/run` calls them: lint, hop bench, four-state reset simulation, the mutant proofs and their failing cases, signoff `lock,design,bench,coverage,mutants` at both levels, the nodelet through global placement with the floorplan and chain checks, signoff `--early` at both levels |
+| `make ci` | the landing checks, as `.ci/run` calls them: lint, hop bench, four-state reset simulation, the nodelet reset simulation and its failing case, the mutant proofs and their failing cases, signoff `lock,design,bench,coverage,mutants` at both levels, the nodelet through global placement with the floorplan and chain checks, signoff `--early` at both levels |
 | `make signoff` | every level from the RTL to GDS and its hand-off views, the whole sign-off run of the nodelet and then the tile (recorded in `runs/signoff.csv`), and the project's own checks |
 | `make views` | the hand-off views of both levels in `build/nodelet_views` and `build/tile_views`: GDS (`<level>.gds`), LEF abstract (`<level>.lef`), Liberty at SS, FF and TT (`<level>_slow.lib`, `_fast.lib`, `_typical.lib`), gate netlist (`<level>.v`), SPEF (`<level>.spef`), SDC for func, shift and capture (`<level>_func.sdc` and so on) and the chain definitions with each chain's shift clock and phase (`<level>_chains.json`); `make nodelet-views` and `make tile-views` build one level, and the file names are make targets too |
 | `make nodelet-gds`, `make tile-gds` | each level to GDS; a stage reruns when the content of its inputs changes |
@@ -104,6 +107,7 @@ OpenROAD-flow-scripts' ASAP7 platform under `$FLOW_HOME`. `make model` also need
 | `make latency` | by hand, outside CI: cycles per context against a fixed memory read latency (20 to 50 cycles, or the latencies given to `tests/latency/run.sh`) |
 | `make check-chains LEVEL=...`, `make scan-sim LEVEL=...` | the chain check and the scan shift simulation of a level; `-fails` targets and `make scan-rule-fails` show them failing |
 | `make xreset`, `make xreset-synth`, `make xreset-final` | the four-state reset simulation on the RTL, the synthesised and the final netlists |
+| `make nodelet-reset`, `make nodelet-reset-fails` | the nodelet alone in Icarus with 16 and 32 threads, through resets at power-up and in mid-traffic; the second target shows the check failing on the RTL with the ingress credit's reset removed (`tests/cases/ingress_credit_lost_reset.mutation`) |
 | `make formal`, `make formal-fails` | the proofs that the tile's surviving mutants change no output, and each proof failing on a mutant that does |
 | `make hop`, `make lint`, `make model` | the hop-latency bench, Verilator lint, the Murphi models |
 | `scripts/reuse_route/run.sh` | by hand, not part of make: the tile's change order, finishing, GDS and views on a routed tile of an earlier nodelet release, with the tile database read again against the current nodelet abstract; written at commit 9a9b232 from the commands of runs/r12 and not run since |
