@@ -30,7 +30,7 @@ review, finding 22); `+test=illegal_register` fails on that RTL and passes on th
 - Partition skew reaches 46.2 ps against 30 ps (r20, **missed**).
 
 All figures below come from runs on the RTL of commit d8a371a: the nodelet's from r19, the tile's from r20 (flow
-commit 8b691e5). Only the CI row is from a later commit, e6e1286.
+commit 8b691e5). Only the CI row is from a later commit, bba96a8.
 
 **Both levels pass sign-off. The design is not closed in full:** partition skew and the rate against read
 latency miss their targets.
@@ -53,7 +53,7 @@ latency miss their targets.
 | Scan | 8 chains a nodelet, 4 in the top, within 2% | nodelet chains checked and shifting (r19); 4 x 1,660 in the top, 36 tile chains whole and shifting (r20) | `make check-chains`, `make scan-sim` |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% | r20's sign-off runs: nodelet 30/30 and 20/20; tile 29/30 and 19/20. Both tile survivors are proved harmless by `make formal`, and the second is "set aside" in some CI runs. Lines 99.69% (nodelet) and 99.76% (tile), branches 99.78% and 99.82% | sign-off, CI, `make formal` |
 | DRC, LVS, routing | clean | both levels pass sign-off, with 0 router markers (nodelet r19, tile r20) | sign-off; `make measure-route-markers` |
-| CI | aims at 20 minutes | `.ci/run` on a clean clone of commit e6e1286 with an empty HOME: passed in 822 s (13.7 minutes); the later commit changes this README only | `.ci/run` |
+| CI | aims at 20 minutes | `.ci/run` on a clean clone of commit bba96a8 with an empty HOME: passed in 995 s (16.6 minutes); the later commit changes this README only | `.ci/run` |
 
 ### Closed
 - Specification, interface, review table, Murphi models; RTL of both levels at full size, frozen at commit
